@@ -1,4 +1,4 @@
-# oxt_ntt build: make synth, floorplan, place, cts, route, final, views, ci-flow
+# oxt_ntt build: make synth, floorplan, place, cts, route, eco, final, views, signoff, ci-flow
 
 DESIGN    := oxt_ntt
 BUILD     := build/$(DESIGN)
@@ -52,12 +52,14 @@ CTS_INPUTS      := flow/settings.tcl flow/checks.tcl flow/cts.tcl flow/reports.t
                    constraints/func.sdc constraints/oxt_ntt.sdc
 ROUTE_INPUTS    := flow/settings.tcl flow/checks.tcl flow/route.tcl flow/reports.tcl \
                    constraints/func.sdc constraints/oxt_ntt.sdc
+ECO_INPUTS      := flow/settings.tcl flow/checks.tcl flow/eco.tcl flow/reports.tcl \
+                   constraints/func.sdc constraints/oxt_ntt.sdc
 FINAL_INPUTS    := flow/settings.tcl flow/finish.tcl flow/reports.tcl \
                    constraints/func.sdc constraints/oxt_ntt.sdc
 VIEWS_INPUTS    := flow/settings.tcl flow/views.tcl \
                    constraints/func.sdc constraints/shift.sdc constraints/oxt_ntt.sdc
 
-.PHONY: all stack synth floorplan place cts route final views ci-flow clean FORCE
+.PHONY: all stack synth floorplan place cts route eco final views ci-flow clean FORCE
 all: place
 
 # Seven-layer stack, derived from the installed kit on every build
@@ -84,6 +86,8 @@ $(BUILD)/cts.hash: FORCE | stack
 	$(call hash_inputs,$(CTS_INPUTS))
 $(BUILD)/route.hash: FORCE | stack
 	$(call hash_inputs,$(ROUTE_INPUTS))
+$(BUILD)/eco.hash: FORCE | stack
+	$(call hash_inputs,$(ECO_INPUTS))
 $(BUILD)/final.hash: FORCE | stack
 	$(call hash_inputs,$(FINAL_INPUTS))
 $(BUILD)/views.hash: FORCE | stack
@@ -119,22 +123,20 @@ $(BUILD)/5_route.odb: $(BUILD)/4_cts.odb $(BUILD)/route.hash
 	$(call run_logged,5_route,env THREADS=$(ROUTE_THREADS) OMP_NUM_THREADS=$(ROUTE_THREADS) \
 		openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/route.tcl)
 
+# repair on the routed database with extracted parasitics, and a detailed
+# route of the nets that it touched
+eco: $(BUILD)/5_2_eco.odb
+$(BUILD)/5_2_eco.odb: $(BUILD)/5_route.odb $(BUILD)/eco.hash
+	$(call run_logged,5_2_eco,env THREADS=$(ROUTE_THREADS) OMP_NUM_THREADS=$(ROUTE_THREADS) \
+		openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco.tcl)
+
 # fill, final database and DEF, parasitics and final timing, then the GDS,
-# which the session writes last; the GDS layers and the clock tree are checked after
-final: $(BUILD)/6_final.gds $(BUILD)/reports/6_final_gds_layers.txt $(BUILD)/reports/6_final_clock_tree.txt
-$(BUILD)/6_final.gds: $(BUILD)/5_route.odb $(BUILD)/final.hash
+# which the session writes last
+final: $(BUILD)/6_final.gds
+$(BUILD)/6_final.gds: $(BUILD)/5_2_eco.odb $(BUILD)/final.hash
 	$(call run_logged,6_final,env GDS_ALLOW_EMPTY=fakeram_256x64 $(OPENROAD) flow/finish.tcl)
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final_ss.spef $(BUILD)/6_final_ff.spef: $(BUILD)/6_final.gds
 	@test -f $@
-$(BUILD)/reports/6_final_gds_layers.txt: $(BUILD)/6_final.gds scripts/check_gds_layers.py
-	$(CHECK_PYTHON) scripts/check_gds_layers.py $(BUILD)/6_final.gds > $@.new 2>&1 || { cat $@.new; exit 1; }
-	@mv $@.new $@
-	@tail -n 1 $@
-$(BUILD)/reports/6_final_clock_tree.txt: $(BUILD)/6_final.gds scripts/check_clock_tree.tcl
-	$(MAKE) --no-print-directory check_clock_tree CLOCK_TREE_ODB=$(BUILD)/6_final.odb \
-		CLOCK_TREE_SPEF=$(BUILD)/6_final_ss.spef > $@.new 2>&1 || { cat $@.new; exit 1; }
-	@mv $@.new $@
-	@grep -E "^(==|clk|ring_clk|PASS|FAIL)" $@
 
 # hand-off views: netlist, parasitics and constraints in one session a mode,
 # then a Liberty model in one session a corner, the FF one last
@@ -147,6 +149,34 @@ $(BUILD)/views/$(DESIGN)_ff.lib: $(BUILD)/6_final.gds $(BUILD)/views.hash
 	$(call run_logged,views_ss,env VIEW_CORNER=ss $(OPENROAD) flow/views.tcl)
 	$(call run_logged,views_ff,env VIEW_CORNER=ff $(OPENROAD) flow/views.tcl)
 	@ls $(BUILD)/views
+
+# Sign-off of this checkout: the flow to GDS and the views, then the sign-off
+# command with every check and the project's own scripts on the final layout.
+# Every step runs, each with its log in build/signoff/logs, and the target
+# fails if any of them failed.
+SIGNOFF_OUT  := build/signoff/$(DESIGN)
+SIGNOFF_LOGS := build/signoff/logs
+SIGNOFF_ARGS ?=
+FINAL_CHECKS := check_scan check_clock_tree check_slvt_share check_utilization check_gds_layers x-check
+.PHONY: signoff
+signoff: views
+	@rm -rf $(SIGNOFF_LOGS)
+	@mkdir -p $(SIGNOFF_LOGS)
+	@failed=""; \
+	echo "signoff: $(SIGNOFF_LOGS)/signoff.log"; \
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) \
+		> $(SIGNOFF_LOGS)/signoff.log 2>&1 || failed="$$failed signoff"; \
+	grep -E "^(PASS|FAIL|OPEN|N/A|SIGNOFF)" $(SIGNOFF_LOGS)/signoff.log; \
+	for check in $(FINAL_CHECKS); do \
+		echo "$$check: $(SIGNOFF_LOGS)/$$check.log"; \
+		$(MAKE) --no-print-directory $$check SCAN_DESIGN=$(BUILD)/6_final.odb \
+			CLOCK_TREE_ODB=$(BUILD)/6_final.odb CLOCK_TREE_SPEF=$(BUILD)/6_final_ss.spef \
+			SLVT_DESIGN=$(BUILD)/6_final.odb FINAL_GDS=$(BUILD)/6_final.gds \
+			> $(SIGNOFF_LOGS)/$$check.log 2>&1 || failed="$$failed $$check"; \
+		grep -E "^(PASS|FAIL)|passed, .* failed" $(SIGNOFF_LOGS)/$$check.log | tail -n 3; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every step passed"
 
 # CI: the flow through placement, its gates, the floorplan check and the early sign-off
 ci-flow: $(BUILD)/3_place.odb
@@ -180,7 +210,7 @@ test-full: cases-full
 
 # The sign-off command's function checks on the RTL and its testbench.
 signoff-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(THREADS) \
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 		--out build/signoff/$(DESIGN).function
 
 # Everything that CI runs, in the order of its cost.

@@ -326,6 +326,47 @@ multipliers. Two lanes would also double the tile time to about 8,250 cycles.
 The count stays well under the ceiling of 100,000 cells, and the outline simply
 grows with it at the 46% starting utilization.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``6b2b97b``, the netlist from which the trial
+placement and every full pass were built. The full passes called for no RTL
+change, since their misses lay in the clock tree, the port buffering and the
+last repair, which are flow work. A later change to ``rtl/`` needs a reason
+from a timing or sign-off report, a review finding or a failing test, given in
+its commit message and in the run record that follows it.
+
+The outline is fixed with the freeze, from the frozen netlist at the 46%
+starting utilization and a 1.5:1 die:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - Standard cells after synthesis
+     - 7,362 um2
+   * - Growth from the scan flops
+     - 355 um2
+   * - Macros, 14 x 16.72 x 42.0 um
+     - 9,831 um2
+   * - Taps and end cells
+     - 207 um2
+   * - Sum
+     - 17,755 um2
+   * - Core area needed at 46%
+     - 38,598 um2
+   * - Die height h, with the core 2.16 um inside the die on every side
+     - (1.5 h - 4.32)(h - 4.32) >= 38,598 gives h >= 164.02 um
+   * - Die, h rounded up to a multiple of 4.32 um
+     - 246.24 x 164.16 um
+   * - Core
+     - 241.92 x 159.84 um, 38,668 um2
+
+The placed block of the frozen netlist fills 46.1% of this core, with the input
+buffers and the repair of placement counted.
+
 Floorplan
 ---------
 

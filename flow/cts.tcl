@@ -98,6 +98,105 @@ proc bypass_buffer {buffer} {
     $load connect $input
 }
 
+# The global router keeps only the nets above the leaves on the clock layers,
+# so a leaf net runs on M2 and M3 at two to three times the resistance of M5.
+# The tree builder puts the leaf buffers of a gated net on its H-tree taps,
+# and where the net's registers are spread thin (the lane networks span the
+# die) a tap can lie 40 um from its registers. Each buffer that drives only
+# registers and gates is moved to the median of its loads, so that the long
+# wire is the one above it, on the clock layers.
+proc center_leaf_buffers {min_distance} {
+    set moved 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [clock_driver $net]
+        if {$driver eq ""} continue
+        set buffer [$driver getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} continue
+        set xs {}
+        set ys {}
+        foreach iterm [$net getITerms] {
+            if {$iterm eq $driver} continue
+            set load [$iterm getInst]
+            if {[string match BUF* [[$load getMaster] getName]] || [[$load getMaster] isBlock]} {
+                set xs {}
+                break
+            }
+            lassign [$load getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {[llength $xs] < 2} continue
+        set middle [expr {[llength $xs] / 2}]
+        set x [lindex [lsort -integer $xs] $middle]
+        set y [lindex [lsort -integer $ys] $middle]
+        lassign [$buffer getLocation] buffer_x buffer_y
+        set distance [ord::dbu_to_microns [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]]
+        if {$distance < $min_distance} continue
+        $buffer setLocation $x $y
+        incr moved
+    }
+    puts "center_leaf_buffers: $moved leaf buffers moved to their loads"
+}
+
+# The port's driver sees the wire from the pin to the root of the tree, which
+# the tree builder puts at the middle of the die. With the root buffer moved
+# next to the pin, the strong buffer drives that wire instead of the port.
+proc root_buffers_to_pin {port} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $port]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [$box yMax]
+    foreach iterm [[$bterm getNet] getITerms] {
+        set buffer [$iterm getInst]
+        if {![string match BUF* [[$buffer getMaster] getName]]} continue
+        $buffer setLocation $x $y
+        puts "root_buffers_to_pin: [$buffer getName] to ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
+    }
+}
+
+# Take out tree buffers left with no load, up the tree from a net.
+proc remove_unloaded {net} {
+    while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        set driver [lindex [$net getITerms] 0]
+        set buffer [$driver getInst]
+        if {![$driver isOutputSignal] || ![string match BUF* [[$buffer getMaster] getName]]} {
+            return
+        }
+        set input [[$buffer findITerm A] getNet]
+        [$buffer findITerm A] disconnect
+        $driver disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        set net $input
+    }
+}
+
+# A branch that is late by more than the tolerance is hung from the net above
+# it whose arrival comes nearest to the one it needs. Returns 1 if it moved.
+proc advance_branch {handle late tolerance} {
+    set want [expr {[arrival $handle] - $late}]
+    set best ""
+    set best_error [expr {$late - $tolerance}]
+    foreach cell [cells_above $handle] {
+        set input [$cell findITerm [expr {[is_clock_gate $cell] ? "CLK" : "A"}]]
+        set error [expr {abs([arrival $input] - $want)}]
+        if {$error < $best_error} {
+            set best_error $error
+            set best [$input getNet]
+        }
+    }
+    if {$best eq ""} {
+        return 0
+    }
+    set old [$handle getNet]
+    $handle disconnect
+    $handle connect $best
+    remove_unloaded $old
+    return 1
+}
+
 set clock_delays 0
 proc delay_branch {iterm cell} {
     lassign [[$iterm getInst] getLocation] x y
@@ -110,9 +209,10 @@ proc delay_branch {iterm cell} {
 # The tree builder balances its clock-gate tree against the ungated registers
 # by cell delays alone and pads with chains of delay buffers, so branches with
 # long wires end late. This moves each branch's mean late arrival at SS to
-# within the tolerance of the clock's mean: single-load buffers above branches
-# that are all late are taken out, then early branches get a buffer at their
-# handle. Odb edits leave the estimator stale, so it runs again after each.
+# within the tolerance of the clock's mean: late branches are hung from an
+# earlier net of the tree, single-load buffers above branches that are all
+# late are taken out, then early branches get a buffer at their handle. Odb
+# edits leave the estimator stale, so it runs again after each.
 proc balance_clock {clock tolerance delay_cell step report} {
     set branches [clock_branches $clock]
     set target [mean_arrival [concat {*}[dict values $branches]]]
@@ -131,6 +231,19 @@ proc balance_clock {clock tolerance delay_cell step report} {
             if {$late < -$tolerance && $late + $step <= $tolerance} {
                 lappend early $handle
             }
+        }
+
+        set advanced 0
+        dict for {handle pins} $branches {
+            set late [expr {[mean_arrival $pins] - $target}]
+            if {$late > $tolerance} {
+                incr advanced [advance_branch $handle $late $tolerance]
+            }
+        }
+        if {$advanced} {
+            puts "balance_clock: $advanced late branches hung higher in the tree"
+            estimate_parasitics -placement
+            continue
         }
 
         set bypassed 0
@@ -179,6 +292,8 @@ estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
     -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
     -sink_clustering_enable -repair_clock_nets
+center_leaf_buffers 5.0
+root_buffers_to_pin clk
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement

@@ -4,7 +4,7 @@ source flow/checks.tcl
 source flow/reports.tcl
 
 set corners {ss ff}
-load_database $build/5_route.odb $corners
+load_database $build/5_2_eco.odb $corners
 
 # fill
 # Decap cells carry M1 inside them and, placed after routing, can break

@@ -15,8 +15,12 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     }
 }
 
-# repair
+# Every data input gets a buffer at its pin, so that no port meets logic
+# directly and the chip's driver sees one known load. The clocks are skipped.
 estimate_parasitics -placement
+buffer_ports -inputs
+
+# repair
 repair_design
 global_connect
 

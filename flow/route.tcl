@@ -20,7 +20,9 @@ estimate_parasitics -global_routing
 report_corners $build/reports/5_1_global_route_pre_repair_slack.txt $corners
 
 # repair on global-route parasitics, then legalize and reroute what moved
-repair_design
+# The extracted wires of the first full pass ran up to 4% over the slew limit
+# of the global-route estimate, so repair keeps a margin on slew and load.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 15 -max_buffer_percent 30 -verbose
 global_route -start_incremental

@@ -1,0 +1,128 @@
+# Last repair of oxt_ntt on the routed database, with extracted parasitics at SS and FF
+source flow/settings.tcl
+source flow/checks.tcl
+source flow/reports.tcl
+
+set corners {ss ff}
+load_database $build/5_route.odb $corners
+set ::clock_tree_built 1
+read_mode func
+unset_case_analysis [get_ports scan_en]
+free_scan_enable
+
+# extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+foreach corner $corners {
+    write_spef $build/5_2_eco_$corner.spef
+}
+foreach corner $corners {
+    read_spef -corner $corner $build/5_2_eco_$corner.spef
+}
+
+proc misses {} {
+    set counts {}
+    foreach corner $::corners {
+        set setup [sta::worst_slack -scene $corner -max]
+        set hold [sta::worst_slack -scene $corner -min]
+        lappend counts [format "%s setup %.1f hold %.1f" $corner $setup $hold]
+    }
+    lappend counts "slew [sta::max_slew_violation_count] cap [sta::max_capacitance_violation_count]"
+    return [join $counts ", "]
+}
+
+proc needs_repair {} {
+    foreach corner $::corners {
+        if {[sta::worst_slack -scene $corner -max] < 0 || [sta::worst_slack -scene $corner -min] < 0} {
+            return 1
+        }
+    }
+    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
+}
+
+report_corners $build/reports/5_2_eco_before.txt $corners
+set before [misses]
+puts "eco: before, $before"
+
+# Each cell's master and place, to find what the repair changed
+proc cell_states {} {
+    set states {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    }
+    return $states
+}
+
+set repaired 0
+if {[needs_repair]} {
+    set cells_before [cell_states]
+
+    # repair
+    repair_design -slew_margin 5 -cap_margin 5
+    repair_timing -setup -repair_tns 100 -verbose
+    repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -verbose
+
+    # Only new and resized cells move in legalization.
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[dict exists $cells_before $name] && [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+    global_connect
+
+    set changed 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+            incr changed
+        }
+    }
+    if {[dict size $cells_before] != [llength [[ord::get_db_block] getInsts]]} {
+        incr changed
+    }
+    puts "eco: $changed cells new, resized or moved"
+
+    # A detailed route on this database, with the guides of the first route
+    # still stored, routes every net again over its old wires and ran away
+    # with millions of markers. The signal wires therefore go, and both
+    # routers run again on the repaired netlist.
+    if {$changed} {
+        foreach net [[ord::get_db_block] getNets] {
+            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        set_global_routing_layer_adjustment $signal_layers 0.25
+        pin_access
+        global_route -congestion_report_file $build/reports/5_2_eco_congestion.rpt -verbose
+        detailed_route -output_drc $build/reports/5_2_eco_drc.rpt -verbose 1
+        set repaired 1
+    }
+}
+
+# checks
+set markers [drt::detailed_route_num_drvs]
+if {!$repaired} {
+    set markers 0
+}
+set handle [open $build/reports/5_2_eco_checks.txt w]
+puts $handle "before       $before"
+puts $handle "repaired     $repaired"
+puts $handle "router DRC markers  $markers"
+close $handle
+puts "eco: $markers DRC markers"
+if {$markers} {
+    error "eco: $markers DRC markers after detailed routing"
+}
+
+report_utilization $build/reports/5_2_eco_utilization.txt
+write_stage 5_2_eco
