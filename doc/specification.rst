@@ -419,8 +419,24 @@ Clocking
 
 ``clk`` enters at the middle of the south edge. Each SRAM clock pin has its own
 ``ICGx8DC`` gate in ``oxt_sram``, and each butterfly, the twiddle pipeline, the
-lane networks and the port registers have their own gates. The tree balances the
-gate outputs with the flop clock pins, built on M5 to M7 with strong LVT buffers,
-to an insertion of at most 350 ps and a skew of at most 80 ps at every flop and
-SRAM clock pin. ``ring_clk`` enters on the west edge and reaches only the ring
+lane networks and the port registers have their own gates. The tree is built of
+``BUFx12f`` and ``BUFx16f`` LVT buffers to an insertion of at most 350 ps and a
+skew of at most 80 ps at every flop and SRAM clock pin.
+
+The global router keeps the nets above the leaves on M4 to M7, but routes each
+leaf net like a signal, mostly on M2 and M3 at two to three times the
+resistance of M5. Three steps after the tree builder keep the leaves short and
+the insertion low:
+
+- Every leaf buffer is moved to the median of its registers. The tree builder
+  puts the leaf buffers of a gated net on the taps of its H-tree, and the lane
+  networks' registers are spread over the whole width of the die, so some taps
+  lay 40 um from their registers and gave 118 ps of clock-pin slew at TT.
+- The root buffer is moved next to the ``clk`` pin, so that it, and not the
+  port's driver, drives the wire to the centre of the die. In the clock tree
+  stage's estimate this took the mean arrival at SS from 349 ps to 333 ps.
+- Each clock gate's branch, and the ungated registers behind each buffer, are
+  balanced to the mean arrival at SS within 12 ps. A late branch is hung from
+  the earlier net of the tree whose arrival fits, and an early branch gets a
+  small buffer at its root. ``ring_clk`` enters on the west edge and reaches only the ring
 slice and its payload register, about 110 flops.

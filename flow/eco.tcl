@@ -12,13 +12,17 @@ free_scan_enable
 
 # extracted parasitics
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-foreach corner $corners {
-    write_spef $build/5_2_eco_$corner.spef
+proc extract_corners {} {
+    global build platform corners
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    foreach corner $corners {
+        write_spef $build/5_2_eco_$corner.spef
+    }
+    foreach corner $corners {
+        read_spef -corner $corner $build/5_2_eco_$corner.spef
+    }
 }
-foreach corner $corners {
-    read_spef -corner $corner $build/5_2_eco_$corner.spef
-}
+extract_corners
 
 proc misses {} {
     set counts {}
@@ -29,6 +33,17 @@ proc misses {} {
     }
     lappend counts "slew [sta::max_slew_violation_count] cap [sta::max_capacitance_violation_count]"
     return [join $counts ", "]
+}
+
+# The sum of the worst negative slacks, setup and hold at both corners, in ps
+proc shortfall {} {
+    set sum 0.0
+    foreach corner $::corners {
+        foreach side {-max -min} {
+            set sum [expr {$sum + min(0.0, [sta::worst_slack -scene $corner $side])}]
+        }
+    }
+    return $sum
 }
 
 proc needs_repair {} {
@@ -42,6 +57,8 @@ proc needs_repair {} {
 
 report_corners $build/reports/5_2_eco_before.txt $corners
 set before [misses]
+set shortfall_before [shortfall]
+set slews_before [sta::max_slew_violation_count]
 puts "eco: before, $before"
 
 # Each cell's master and place, to find what the repair changed
@@ -91,10 +108,10 @@ if {[needs_repair]} {
     }
     puts "eco: $changed cells new, resized or moved"
 
-    # A detailed route on this database, with the guides of the first route
-    # still stored, routes every net again over its old wires and ran away
-    # with millions of markers. The signal wires therefore go, and both
-    # routers run again on the repaired netlist.
+    # A detailed route of the touched nets alone stopped on a pin with no
+    # access point (DRT-1231), and one with the first route's guides still
+    # stored routed every net again over its old wires. The signal wires
+    # therefore go, and both routers run again on the repaired netlist.
     if {$changed} {
         foreach net [[ord::get_db_block] getNets] {
             if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -109,20 +126,37 @@ if {[needs_repair]} {
     }
 }
 
-# checks
-set markers [drt::detailed_route_num_drvs]
-if {!$repaired} {
-    set markers 0
-}
-set handle [open $build/reports/5_2_eco_checks.txt w]
-puts $handle "before       $before"
-puts $handle "repaired     $repaired"
-puts $handle "router DRC markers  $markers"
-close $handle
-puts "eco: $markers DRC markers"
-if {$markers} {
-    error "eco: $markers DRC markers after detailed routing"
+# The new routing moves every wire, and with it the timing by some tens of
+# ps, so the repaired database is kept only if it misses by less.
+set after $before
+set kept repaired
+if {$repaired} {
+    extract_corners
+    set after [misses]
+    puts "eco: after, $after"
+    set better [expr {[shortfall] > $shortfall_before
+        || ([shortfall] == $shortfall_before && [sta::max_slew_violation_count] < $slews_before)}]
+    if {!$better || [drt::detailed_route_num_drvs]} {
+        set kept routed
+    }
+} else {
+    set kept routed
 }
 
-report_utilization $build/reports/5_2_eco_utilization.txt
-write_stage 5_2_eco
+# checks
+set markers [expr {$repaired ? [drt::detailed_route_num_drvs] : 0}]
+set handle [open $build/reports/5_2_eco_checks.txt w]
+puts $handle "before              $before"
+puts $handle "after               $after"
+puts $handle "router DRC markers  $markers"
+puts $handle "database kept       $kept"
+close $handle
+puts "eco: $markers DRC markers, $kept database kept"
+
+if {$kept eq "repaired"} {
+    report_utilization $build/reports/5_2_eco_utilization.txt
+    write_stage 5_2_eco
+} else {
+    file copy -force $build/5_route.odb $build/5_2_eco.odb
+    file copy -force $build/5_route.def $build/5_2_eco.def
+}

@@ -20,9 +20,10 @@ estimate_parasitics -global_routing
 report_corners $build/reports/5_1_global_route_pre_repair_slack.txt $corners
 
 # repair on global-route parasitics, then legalize and reroute what moved
-# The extracted wires of the first full pass ran up to 4% over the slew limit
-# of the global-route estimate, so repair keeps a margin on slew and load.
-repair_design -slew_margin 10 -cap_margin 10
+# Extracted wires ran up to 4% over the slew limit where the global-route
+# estimate met it with a 10% margin (scan flops, which have only the x1 drive,
+# on 25 fF nets), so repair keeps a margin of 20% on slew and load.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 15 -max_buffer_percent 30 -verbose
 global_route -start_incremental
