@@ -5,10 +5,11 @@ source flow/reports.tcl
 
 set corners {ss ff}
 load_database $build/5_route.odb $corners
+# Functional mode, as sign-off times it. With scan_en held at 0 the scan
+# inputs keep their hold checks, and the third pass showed a scan path 6 ps
+# worse here than with scan_en left free.
 set ::clock_tree_built 1
 read_mode func
-unset_case_analysis [get_ports scan_en]
-free_scan_enable
 
 # extracted parasitics
 define_process_corner -ext_model_index 0 X

@@ -15,10 +15,10 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     }
 }
 
-# Every data input gets a buffer at its pin, so that no port meets logic
-# directly and the chip's driver sees one known load. The clocks are skipped.
+# Every data port gets a buffer at its pin, so that no port meets logic
+# directly and the chip sees one known load or driver. The clocks are skipped.
 estimate_parasitics -placement
-buffer_ports -inputs
+buffer_ports -inputs -outputs
 
 # repair
 repair_design
