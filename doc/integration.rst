@@ -107,6 +107,28 @@ for each corner (each written in a session with only that corner loaded, from an
 SDC without a driving cell), an abstract LEF, and the SDC of each mode, all
 built by ``make`` from the committed files and none of them committed. The
 seven-layer technology LEF comes from the stack script, which derives it from
-the installed kit by removing M8, M9 and their vias. The flow reaches placement
-today; the stages from the clock tree to the views are being brought up, so no
-view has been handed over yet.
+the installed kit by removing M8, M9 and their vias. ``make views`` writes them
+into ``build/oxt_ntt/views`` from the final database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Content
+   * - ``6_final.gds`` (in ``build/oxt_ntt``)
+     - Layout on M1 to M7, with the SRAMs as empty cells to be replaced by
+       their own layout at the chip level
+   * - ``6_final.v``
+     - Routed netlist without taps and fillers
+   * - ``6_final_ss.spef``, ``6_final_ff.spef``
+     - Parasitics, one file per corner from the kit's single set of rules
+   * - ``oxt_ntt_func.sdc``, ``oxt_ntt_shift.sdc``
+     - Constraints of each mode as the timer holds them
+   * - ``oxt_ntt.lef``
+     - Abstract with the pins and the obstructions of each layer
+   * - ``oxt_ntt_ss.lib``, ``oxt_ntt_ff.lib``
+     - Timing models, each written with only its corner loaded
+
+The block is not signed off, so these views carry its open misses, which are
+listed in the README.

@@ -337,34 +337,47 @@ from a timing or sign-off report, a review finding or a failing test, given in
 its commit message and in the run record that follows it.
 
 The outline is fixed with the freeze, from the frozen netlist at the 46%
-starting utilization and a 1.5:1 die:
+starting utilization and a 1.5:1 die. The die height steps by 4.32 um so that
+the core edges fall on rows, sites and tracks, the width is 1.5 times the
+height, and the core lies 2.16 um inside the die on every side. The floorplan
+script takes the step whose core comes nearest 46%:
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
    * - Item
-     - Value
-   * - Standard cells after synthesis
-     - 7,362 um2
-   * - Growth from the scan flops
+     - Area
+   * - Standard cells of the frozen netlist
+     - 7,404 um2
+   * - Growth from the scan flops (4,867 flops)
      - 355 um2
    * - Macros, 14 x 16.72 x 42.0 um
      - 9,831 um2
-   * - Taps and end cells
+   * - Taps and end cells, as placed
      - 207 um2
    * - Sum
-     - 17,755 um2
-   * - Core area needed at 46%
-     - 38,598 um2
-   * - Die height h, with the core 2.16 um inside the die on every side
-     - (1.5 h - 4.32)(h - 4.32) >= 38,598 gives h >= 164.02 um
-   * - Die, h rounded up to a multiple of 4.32 um
-     - 246.24 x 164.16 um
-   * - Core
-     - 241.92 x 159.84 um, 38,668 um2
+     - 17,797 um2
 
-The placed block of the frozen netlist fills 46.1% of this core, with the input
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Die height
+     - Core
+     - Utilization
+   * - 159.84 um
+     - 235.44 x 155.52 um, 36,616 um2
+     - 48.6%
+   * - 164.16 um
+     - 241.92 x 159.84 um, 38,668 um2
+     - 46.0%
+   * - 168.48 um
+     - 248.40 x 164.16 um, 40,777 um2
+     - 43.6%
+
+The outline is therefore a die of 246.24 x 164.16 um with a core of
+241.92 x 159.84 um. The placed block fills 46.1% of this core, with the input
 buffers and the repair of placement counted.
 
 Floorplan

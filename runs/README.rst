@@ -5,7 +5,8 @@ One row per run of the flow that decided something. Slack is at SS 0.63 V 100 C
 in functional mode with 5% OCV and 30 ps setup uncertainty. Before clock tree
 synthesis clocks are ideal and hold is not yet repaired. Overflow is the global
 router's total on M2 to M7. Area is the standard-cell area without taps and
-macros.
+macros. ``signoff.csv`` holds the figures of the last whole sign-off run,
+written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``).
 
 .. list-table::
    :header-rows: 1
@@ -56,3 +57,21 @@ macros.
      - 0
      - 8,564
      - ``first_full_pass.rst``
+   * - full-2
+     - routed, GDS
+     - -26.3
+     - -0.313
+     - -2.1
+     - 0
+     - 0
+     - 8,506
+     - ``second_full_pass.rst``
+   * - full-3
+     - routed, GDS, sign-off
+     - +9.8
+     - 0
+     - -0.3
+     - 0
+     - 0
+     - 8,540
+     - ``third_full_pass.rst``
