@@ -69,6 +69,7 @@
       "+test=resets",
       "+test=workload",
       "+test=ordering",
+      "+test=update_mid_pass",
       "+test=stalls +seed=2"
     ]
   },

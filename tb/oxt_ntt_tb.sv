@@ -2022,6 +2022,60 @@ module oxt_ntt_tb;
         wait_commands();
     endtask
 
+    task automatic test_update_mid_pass();
+        case_t first;
+        case_t second;
+        logic [7:0] old_id;
+        logic [7:0] new_id;
+        int updates;
+        int done_before;
+        power_on();
+        read_case("column_forward_top", 0, first);
+        read_case("column_forward_small", 1, second);
+        require_distinct_moduli(first, second);
+        read_pass(first, 0, 0);
+        read_pass(second, 0, 1);
+        old_id = first.payload[71:64];
+        new_id = second.payload[71:64];
+        if (old_id == new_id)
+            fail("bench error: update cases share a config_id");
+
+        set_step("first configuration and its tables");
+        configure(first.payload);
+        load_tables(0);
+        wait_commands();
+
+        set_step("new modulus arrives during a pass");
+        whole_pass(first, 0);
+        // Accepted now and refused at its start, after the update is active.
+        issue(command_word(OP_COLUMN, old_id, first.first_tile[0], first.last_tile[0]), 1'b1, UPDATE_LIMIT);
+        wait_ingress_beats(32);
+        done_before = commands_done;
+        updates = ring_updates;
+        send_frame(8'h00, second.payload);
+        wait_update_taken(updates + 1);
+        wait_ring(6);
+
+        // The pass must still have ingress to take here, so its last tile is
+        // transformed after the update has crossed into the pending register.
+        if (commands_done != done_before || ingress_jobs.size() == 0)
+            fail("bench error: the pass was too far on when the update crossed");
+        issue_pass(second.row[0], second.first_tile[0], second.last_tile[0], 1, new_id, 1'b0, 1);
+        wait_commands();
+
+        // The cycle at which pending becomes active is not specified, only that it
+        // falls between commands, so we check command outcomes and not that cycle.
+        set_step("new configuration between commands");
+        model_activate(second.payload);
+        if (!model_active_valid || model_tables_valid)
+            fail("bench error: update case should be legal and need its own tables");
+        issue(command_word(OP_LOAD, old_id, 0, 0), 1'b1);
+        load_tables(1);
+        issue(command_word(OP_COLUMN, old_id, second.first_tile[0], second.last_tile[0]), 1'b1);
+        whole_pass(second, 1);
+        wait_commands();
+    endtask
+
     // Copies the words that one pass wrote into the source of the next.
     task automatic chain_image(input int from_slot, input int to_slot);
         for (int word = 0; word < WORDS; word++)
@@ -2126,6 +2180,7 @@ module oxt_ntt_tb;
             "resets":           test_resets();
             "workload":         test_workload();
             "ordering":         test_ordering();
+            "update_mid_pass":  test_update_mid_pass();
             "full":             test_full();
             default:            fail({"unknown test ", test_name});
         endcase

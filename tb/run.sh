@@ -19,6 +19,7 @@ runs=(
     "+test=resets"
     "+test=workload"
     "+test=ordering"
+    "+test=update_mid_pass"
     "+test=stalls +seed=2"
 )
 
