@@ -69,7 +69,6 @@
       "+test=resets",
       "+test=workload",
       "+test=ordering",
-      "+test=update_mid_pass",
       "+test=stalls +seed=2"
     ]
   },

@@ -68,7 +68,9 @@ Findings
        between commands. A ring reset makes no update, and a core reset leaves
        the configuration invalid.
      - ``ring_reset`` (odd and even update counts, two updates during a tile);
-       ``core_reset`` (a pass refused after the reset); ``resets``
+       ``core_reset`` (a pass refused after the reset); ``resets``;
+       ``ordering`` (a new modulus that arrives during a pass waits for
+       the pass to end)
    * - DR-6
      - After scan shift the state is random. An egress register behind a clock
        gate whose enable resets to 0 never sees an edge in reset and leaves it

@@ -144,9 +144,18 @@ The four mutant survivors were read one by one. The twiddle multiplier's
 ``step2_nonzero`` stuck at 1, the SRAM clock gate's test enable inverted and
 the butterfly gate's enable stuck on change nothing that the ports show, since
 the first gives the same twiddles for every canonical operand and the other two
-only let the clock through more often. The fourth, the active configuration
-loaded when ``activate`` is low instead of high, is a testbench weakness: no run
-sends a configuration update while a command is in progress.
+only let the clock through more often. The fourth loads the active ``config_id``
+when ``activate`` is low instead of high, so that it follows the pending
+register. No run sent a configuration update while a command was in progress,
+so the ``ordering`` run now does (a new modulus and identifier land during a
+pass, the pass must finish with the old configuration, and the refusals and the
+table rule of the new one must follow). A copy of the RTL with the whole active
+configuration loaded on the inverted condition fails it, but the mutant that
+inverts the condition for ``config_id`` alone still survived the next mutant
+run (in CI). We find no cycle in which a command is judged against
+``config_id`` while it differs from the design's: every command is checked
+only once the pending configuration has become active, and then both hold the
+new value. It stays listed as a weakness of the tests.
 
 The project's own scripts:
 

@@ -2179,8 +2179,10 @@ module oxt_ntt_tb;
             "ring_reset":       test_ring_reset();
             "resets":           test_resets();
             "workload":         test_workload();
-            "ordering":         test_ordering();
-            "update_mid_pass":  test_update_mid_pass();
+            "ordering": begin
+                test_ordering();
+                test_update_mid_pass();
+            end
             "full":             test_full();
             default:            fail({"unknown test ", test_name});
         endcase

@@ -19,7 +19,6 @@ runs=(
     "+test=resets"
     "+test=workload"
     "+test=ordering"
-    "+test=update_mid_pass"
     "+test=stalls +seed=2"
 )
 
