@@ -25,9 +25,11 @@ report_corners $build/reports/5_1_global_route_pre_repair_slack.txt $corners
 # on 25 fF nets), so repair keeps a margin of 20% on slew and load.
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100 -verbose
-# In the third pass a scan path with at least 21 ps of hold here missed by
-# 0.3 ps once extracted, so the margin here is 30 ps.
-repair_timing -hold -hold_margin 30 -max_buffer_percent 30 -verbose
+# A margin of 30 ps left the repair inserting buffers on one scan input
+# without gain (network_x[46]_reg/SI stayed at 10.3 ps after 600 buffers), so
+# it stays at 15 ps, and the eco stage takes the few paths that extraction
+# moves below zero.
+repair_timing -hold -hold_margin 15 -max_buffer_percent 30 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
