@@ -207,9 +207,11 @@ Next
   the port registers' gates) into one gate per lane, so that their subtrees
   stay short. This needs the RTL change to be justified by this record.
 - Buffer the long nets above the moved leaf buffers before balancing.
-- The output buffers, the 30 ps hold margin at global route and the eco stage
-  in functional mode (commit ``edb164a``) answer the port and hold misses and
-  have run only through placement.
+- The output buffers and the eco stage in functional mode (commit
+  ``edb164a``) answer the port and hold misses and have run only through
+  placement. A 30 ps hold margin at global route was tried in the same commit
+  and stalled the repair on one scan input (10.3 ps after 600 buffers), so the
+  margin went back to 15 ps.
 - The eco stage still routes the whole block again when it changes anything.
   Routing only the touched nets and their neighbours needs the pin-access
   failure (DRT-1231) solved first.
