@@ -49,7 +49,8 @@ Stages
      - +5.5
      - +4.8
      - 1,744 s
-     - 17,253 markers after the first iteration, 0 after the fifth
+     - 17,253 markers after the first iteration, 0 after the fifth; read by
+       the eco stage with ``scan_en`` free
    * - Eco
      -
      -
