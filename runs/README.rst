@@ -75,3 +75,12 @@ written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``).
      - 0
      - 8,540
      - ``third_full_pass.rst``
+   * - full-4
+     - routed, GDS, timing sign-off
+     - +18.7
+     - 0
+     - -5.3
+     - 0
+     - 0
+     - 8,549
+     - ``fourth_full_pass.rst``
