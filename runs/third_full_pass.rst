@@ -209,8 +209,8 @@ Next
   stay short. This needs the RTL change to be justified by this record.
 - Buffer the long nets above the moved leaf buffers before balancing.
 - The output buffers and the eco stage in functional mode (commit
-  ``edb164a``) answer the port and hold misses and have run only through
-  placement. A 30 ps hold margin at global route was tried in the same commit
+  ``edb164a``) answer the port and hold misses (run in the fourth pass, which
+  cleared the port buffers and left a hold miss of 4.1 ps at FF). A 30 ps hold margin at global route was tried in the same commit
   and stalled the repair on one scan input (10.3 ps after 600 buffers), so the
   margin went back to 15 ps.
 - The eco stage still routes the whole block again when it changes anything.
