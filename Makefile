@@ -123,8 +123,8 @@ $(BUILD)/5_route.odb: $(BUILD)/4_cts.odb $(BUILD)/route.hash
 	$(call run_logged,5_route,env THREADS=$(ROUTE_THREADS) OMP_NUM_THREADS=$(ROUTE_THREADS) \
 		openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/route.tcl)
 
-# repair on the routed database with extracted parasitics, and a detailed
-# route of the nets that it touched
+# repair on the routed database with extracted parasitics, routing again
+# when it changed cells, and the better of the two databases kept
 eco: $(BUILD)/5_2_eco.odb
 $(BUILD)/5_2_eco.odb: $(BUILD)/5_route.odb $(BUILD)/eco.hash
 	$(call run_logged,5_2_eco,env THREADS=$(ROUTE_THREADS) OMP_NUM_THREADS=$(ROUTE_THREADS) \

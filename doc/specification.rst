@@ -451,5 +451,7 @@ the insertion low:
 - Each clock gate's branch, and the ungated registers behind each buffer, are
   balanced to the mean arrival at SS within 12 ps. A late branch is hung from
   the earlier net of the tree whose arrival fits, and an early branch gets a
-  small buffer at its root. ``ring_clk`` enters on the west edge and reaches only the ring
-slice and its payload register, about 110 flops.
+  small buffer at its root.
+
+``ring_clk`` enters on the west edge and reaches only the ring slice and its
+payload register, about 110 flops.

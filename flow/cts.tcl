@@ -219,9 +219,11 @@ proc balance_clock {clock tolerance delay_cell step report} {
     for {set pass 0} {$pass < 30} {incr pass} {
         set branches [clock_branches $clock]
         set lateness {}
+        set branch_lateness {}
         set early {}
         dict for {handle pins} $branches {
             set late [expr {[mean_arrival $pins] - $target}]
+            dict set branch_lateness $handle $late
             foreach cell [cells_above $handle] {
                 if {[is_clock_gate $cell]} continue
                 if {![dict exists $lateness $cell] || $late < [dict get $lateness $cell]} {
@@ -234,8 +236,7 @@ proc balance_clock {clock tolerance delay_cell step report} {
         }
 
         set advanced 0
-        dict for {handle pins} $branches {
-            set late [expr {[mean_arrival $pins] - $target}]
+        dict for {handle late} $branch_lateness {
             if {$late > $tolerance} {
                 incr advanced [advance_branch $handle $late $tolerance]
             }

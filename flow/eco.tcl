@@ -13,17 +13,7 @@ read_mode func
 
 # extracted parasitics
 define_process_corner -ext_model_index 0 X
-proc extract_corners {} {
-    global build platform corners
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    foreach corner $corners {
-        write_spef $build/5_2_eco_$corner.spef
-    }
-    foreach corner $corners {
-        read_spef -corner $corner $build/5_2_eco_$corner.spef
-    }
-}
-extract_corners
+extract_corners $build/5_2_eco $corners
 
 proc misses {} {
     set counts {}
@@ -48,12 +38,7 @@ proc shortfall {} {
 }
 
 proc needs_repair {} {
-    foreach corner $::corners {
-        if {[sta::worst_slack -scene $corner -max] < 0 || [sta::worst_slack -scene $corner -min] < 0} {
-            return 1
-        }
-    }
-    return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
+    return [expr {[shortfall] < 0 || [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
 }
 
 report_corners $build/reports/5_2_eco_before.txt $corners
@@ -132,7 +117,7 @@ if {[needs_repair]} {
 set after $before
 set kept repaired
 if {$repaired} {
-    extract_corners
+    extract_corners $build/5_2_eco $corners
     set after [misses]
     puts "eco: after, $after"
     set better [expr {[shortfall] > $shortfall_before

@@ -21,16 +21,8 @@ if {$faults} {
 write_stage 6_final
 
 # parasitics
-# The kit has one set of extraction rules, so both corners get the same
-# parasitics, each from its own file.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-foreach corner $corners {
-    write_spef $build/6_final_$corner.spef
-}
-foreach corner $corners {
-    read_spef -corner $corner $build/6_final_$corner.spef
-}
+extract_corners $build/6_final $corners
 
 # final timing, functional mode
 set ::clock_tree_built 1

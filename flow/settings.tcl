@@ -71,6 +71,20 @@ proc load_libraries {{corners {}}} {
     }
 }
 
+# Extracted parasitics for the corners loaded, written to STEM_CORNER.spef and
+# read back. The kit has one set of extraction rules, so every corner gets the
+# same parasitics, each from its own file.
+proc extract_corners {stem corners} {
+    global platform
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    foreach corner $corners {
+        write_spef ${stem}_$corner.spef
+    }
+    foreach corner $corners {
+        read_spef -corner $corner ${stem}_$corner.spef
+    }
+}
+
 # cell choice and RC of the derived stack, once a design is linked
 proc set_parasitics {} {
     global kit dont_use

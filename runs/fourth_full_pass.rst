@@ -7,6 +7,10 @@ timing groups only (``--only parasitics,corners,slack,clocks,electrical``). It
 differs from the third pass by a buffer at every output (145 ``BUFx2``) and by
 the eco stage timing with ``scan_en`` at 0, as sign-off does.
 
+.. image:: fourth_full_pass.png
+   :width: 400
+   :alt: routed oxt_ntt of the fourth full pass
+
 .. list-table::
    :header-rows: 1
    :widths: 28 14 14 14 30

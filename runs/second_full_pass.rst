@@ -12,6 +12,10 @@ routed database. The flow was that of commit ``f4f70f2`` without the root
 buffer move and the branch advance, which came from the clock tree experiments
 below.
 
+.. image:: second_full_pass.png
+   :width: 400
+   :alt: routed oxt_ntt of the second full pass, after the eco stage
+
 Stages
 ------
 

@@ -1236,6 +1236,16 @@ module oxt_ntt_tb;
         end
     endtask
 
+    // Two cases of different moduli, each with its first pass in its own slot
+    task automatic read_two_moduli(input string first_name, input string second_name,
+                                   output case_t first, output case_t second);
+        read_case(first_name, 0, first);
+        read_case(second_name, 1, second);
+        require_distinct_moduli(first, second);
+        read_pass(first, 0, 0);
+        read_pass(second, 0, 1);
+    endtask
+
     // Tile index counts through the tiles of the case's first pass.
     function automatic int case_tile(input case_t source, input int index);
         return source.first_tile[0] + index % (source.last_tile[0] - source.first_tile[0] + 1);
@@ -1318,11 +1328,7 @@ module oxt_ntt_tb;
         case_t second;
         logic [79:0] rotated;
         power_on();
-        read_case("column_forward_small", 0, first);
-        read_case("column_forward_top", 1, second);
-        require_distinct_moduli(first, second);
-        read_pass(first, 0, 0);
-        read_pass(second, 0, 1);
+        read_two_moduli("column_forward_small", "column_forward_top", first, second);
 
         set_step("pass before any load");
         configure(with_id(with_mode(first.payload, 1'b1, 3), 8'h41));
@@ -1943,11 +1949,7 @@ module oxt_ntt_tb;
         case_t second;
         logic [79:0] mode;
         power_on();
-        read_case("column_forward_small", 0, first);
-        read_case("column_forward_top", 1, second);
-        require_distinct_moduli(first, second);
-        read_pass(first, 0, 0);
-        read_pass(second, 0, 1);
+        read_two_moduli("column_forward_small", "column_forward_top", first, second);
         configure(with_id(first.payload, 8'hc1));
         load_tables(0);
         wait_commands();
@@ -2030,11 +2032,7 @@ module oxt_ntt_tb;
         int updates;
         int done_before;
         power_on();
-        read_case("column_forward_top", 0, first);
-        read_case("column_forward_small", 1, second);
-        require_distinct_moduli(first, second);
-        read_pass(first, 0, 0);
-        read_pass(second, 0, 1);
+        read_two_moduli("column_forward_top", "column_forward_small", first, second);
         old_id = first.payload[71:64];
         new_id = second.payload[71:64];
         if (old_id == new_id)
