@@ -150,7 +150,7 @@ module oxt_ntt_tb;
         note({"step ", name});
     endtask
 
-    // helpers
+    // common functions
     function automatic int reverse_bits(int value, int bits);
         int result = 0;
         for (int i = 0; i < bits; i++)
