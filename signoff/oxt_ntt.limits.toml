@@ -73,3 +73,16 @@ load_ff = 10
 figure = "tile_cycles_at_4_lanes"
 value = "bench_tile_cycles * bench_lanes / 4"
 max = 4800
+
+# outline, fixed at RTL freeze from the 46% starting utilization:
+# die 246.24 x 164.16 um, 1.5:1
+[[goal]]
+figure = "die_area_um2"
+min = 40420
+max = 40425
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.499
+max = 1.501
