@@ -42,7 +42,7 @@ endef
 
 STACK_FILES     := $(KIT)/asap7_tech_7m.lef $(KIT)/make_tracks.tcl $(KIT)/setRC.tcl
 SYNTH_INPUTS    := $(RTL_FILES) flow/synth.tcl
-FLOORPLAN_INPUTS := flow/settings.tcl flow/checks.tcl flow/floorplan.tcl flow/pdn.tcl $(STACK_FILES) \
+FLOORPLAN_INPUTS := flow/settings.tcl flow/checks.tcl flow/outline.tcl flow/floorplan.tcl flow/pdn.tcl $(STACK_FILES) \
                     constraints/func.sdc constraints/oxt_ntt.sdc
 GLOBAL_PLACE_INPUTS := flow/settings.tcl flow/global_place.tcl flow/scan.tcl \
                        constraints/func.sdc constraints/oxt_ntt.sdc
@@ -157,7 +157,7 @@ $(BUILD)/views/$(DESIGN)_ff.lib: $(BUILD)/6_final.gds $(BUILD)/views.hash
 SIGNOFF_OUT  := build/signoff/$(DESIGN)
 SIGNOFF_LOGS := build/signoff/logs
 SIGNOFF_ARGS ?=
-FINAL_CHECKS := check_scan check_clock_tree check_slvt_share check_utilization check_gds_layers x-check
+FINAL_CHECKS := check_scan check_clock_tree check_slvt_share check_utilization check_gds_layers x-check check_outline
 .PHONY: signoff
 signoff: views
 	@rm -rf $(SIGNOFF_LOGS)
@@ -171,20 +171,21 @@ signoff: views
 		echo "$$check: $(SIGNOFF_LOGS)/$$check.log"; \
 		$(MAKE) --no-print-directory $$check SCAN_DESIGN=$(BUILD)/6_final.odb \
 			CLOCK_TREE_ODB=$(BUILD)/6_final.odb CLOCK_TREE_SPEF=$(BUILD)/6_final_ss.spef \
-			SLVT_DESIGN=$(BUILD)/6_final.odb FINAL_GDS=$(BUILD)/6_final.gds \
+			SLVT_DESIGN=$(BUILD)/6_final.odb FINAL_GDS=$(BUILD)/6_final.gds OUTLINE_ODB=$(BUILD)/6_final.odb \
 			> $(SIGNOFF_LOGS)/$$check.log 2>&1 || failed="$$failed $$check"; \
 		grep -E "^(PASS|FAIL)|passed, .* failed" $(SIGNOFF_LOGS)/$$check.log | tail -n 3; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every step passed"
 
-# CI: the flow through placement, its gates, the floorplan check and the early sign-off
+# CI: the flow through placement, its gates, the floorplan and outline checks and the early sign-off
 ci-flow: $(BUILD)/3_place.odb
 	$(call run_logged,ci_checks,$(OPENROAD) flow/ci_checks.tcl)
 	@grep -E "^(PASS|FAIL) " $(BUILD)/logs/ci_checks.log
 	$(call run_logged,check_floorplan,env PLACED_ODB=$(BUILD)/3_place.odb \
 		FLOORPLAN_ODB=$(BUILD)/2_floorplan.odb $(OPENROAD) scripts/check_floorplan.tcl)
 	@grep "^check_floorplan:" $(BUILD)/logs/check_floorplan.log
+	$(MAKE) --no-print-directory check_outline
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/3_place.odb
 
 # model, own checks and tests

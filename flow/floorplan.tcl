@@ -9,80 +9,23 @@ set_parasitics
 
 set block [ord::get_db_block]
 
-proc microns {dbu} {
-    return [ord::dbu_to_microns $dbu]
+# Outline, fixed at RTL freeze. The frozen netlist fills its core at the 46%
+# starting utilization, and a netlist that no longer does stops the floorplan.
+source flow/outline.tcl
+set fill [planned_fill $block $die_width $die_height]
+if {abs(100 * $fill - 100 * $utilization) > $outline_tolerance} {
+    error [format "floorplan: the netlist fills %.1f%% of the fixed core, beyond %.1f points of %.0f%%" \
+        [expr {100 * $fill}] $outline_tolerance [expr {100 * $utilization}]]
 }
-
-proc master_area {master} {
-    return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
-}
-
-# netlist area
-set scan_area [master_area [[ord::get_db] findMaster $scan_flop]]
-set cell_area 0.0
-set macro_area 0.0
-set scan_growth 0.0
-set flop_count 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + [master_area $master]}]
-        continue
-    }
-    set cell_area [expr {$cell_area + [master_area $master]}]
-    if {[string match DFFHQN* [$master getName]]} {
-        set scan_growth [expr {$scan_growth + $scan_area - [master_area $master]}]
-        incr flop_count
-    }
-}
-
-# Outline: a 1.5:1 die whose core holds cells, scan growth, taps and macros
-# at 46%. The die height steps by 4.32 um, so that the core edges fall on rows
-# (0.27), sites (0.054) and the M4 and M5 tracks (0.048), and the width is
-# exactly 1.5 times the height.
-set margin 2.16
-set height_step 4.32
-set row_height 0.27
-set tap_pitch 50.0
-set tap_area [master_area [[ord::get_db] findMaster $tap_cell]]
-set sram [[ord::get_db] findMaster $sram_master]
-set macro_width [microns [$sram getWidth]]
-set macro_height [microns [$sram getHeight]]
-
-# An endcap at each end of every row segment (each macro cuts its rows in
-# two), and a tap per 50 um of free row, staggered by 25 um between rows.
-proc tap_estimate {core_width core_height} {
-    global row_height tap_pitch tap_area macro_width macro_height halo
-    set rows [expr {$core_height / $row_height}]
-    set macro_rows [expr {14 * ($macro_height + 2 * $halo) / $row_height}]
-    set keepout [expr {14 * ($macro_width + 2 * $halo) * ($macro_height + 2 * $halo)}]
-    set taps [expr {($core_width * $core_height - $keepout) / $row_height / $tap_pitch}]
-    return [expr {(2 * ($rows + $macro_rows) + $taps) * $tap_area}]
-}
-
-set placed_area [expr {$cell_area + $scan_growth + $macro_area}]
-set best ""
-for {set steps 10} {$steps < 200} {incr steps} {
-    set die_height [expr {$steps * $height_step}]
-    set die_width [expr {$aspect * $die_height}]
-    set core_width [expr {$die_width - 2 * $margin}]
-    set core_height [expr {$die_height - 2 * $margin}]
-    set fill [expr {($placed_area + [tap_estimate $core_width $core_height]) / ($core_width * $core_height)}]
-    if {$best eq "" || abs($fill - $utilization) < abs([lindex $best 1] - $utilization)} {
-        set best [list $steps $fill]
-    }
-}
-lassign $best steps fill
-set die_height [expr {$steps * $height_step}]
-set die_width [expr {$aspect * $die_height}]
 set core_x0 $margin
 set core_y0 $margin
 set core_x1 [expr {$die_width - $margin}]
 set core_y1 [expr {$die_height - $margin}]
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
-puts [format "floorplan: cells %.1f um2, scan growth %.1f um2 (%d flops), macros %.1f um2" \
-    $cell_area $scan_growth $flop_count $macro_area]
+set sram [[ord::get_db] findMaster $sram_master]
+set macro_width [microns [$sram getWidth]]
+set macro_height [microns [$sram getHeight]]
 puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um, planned utilization %.1f%%" \
     $die_width $die_height $core_width $core_height [expr {100 * $fill}]]
 

@@ -43,7 +43,16 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 
 # floorplan and scan
+# The outline was derived at RTL freeze from the frozen netlist at 46%
+# starting utilization, on a 1.5:1 die whose height steps by 4.32 um. One
+# step of height moves the fill by about 2.4 points, so a netlist more than
+# 1.2 points from 46% would have been given another outline.
+set die_width 246.24
+set die_height 164.16
+set margin 2.16
 set utilization 0.46
+set outline_tolerance 1.2
+set height_step 4.32
 set aspect 1.5
 set halo 1.08
 set channel 12.0

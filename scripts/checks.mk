@@ -14,8 +14,10 @@ UTILIZATION_PLACED     ?= $(CHECK_BUILD)/3_place.odb
 UTILIZATION_SYNTH_STAT ?= $(CHECK_BUILD)/reports/synth_stat.txt
 FINAL_GDS              ?= $(CHECK_BUILD)/6_final.gds
 SCAN_DESIGN            ?= $(CHECK_BUILD)/3_place.odb
+OUTLINE_ODB            ?= $(CHECK_BUILD)/2_floorplan.odb
+OUTLINE_NETLIST        ?= $(CHECK_BUILD)/1_synth.v
 
-.PHONY: check_slvt_share check_clock_tree check_utilization check_gds_layers check_scan
+.PHONY: check_slvt_share check_clock_tree check_utilization check_gds_layers check_scan check_outline
 
 check_slvt_share:
 	python3 scripts/check_slvt_share.py $(SLVT_DESIGN)
@@ -40,3 +42,6 @@ check_gds_layers:
 
 check_scan:
 	tests/scan/run.sh $(SCAN_DESIGN)
+
+check_outline:
+	OUTLINE_ODB=$(OUTLINE_ODB) SYNTH_NETLIST=$(OUTLINE_NETLIST) $(CHECK_OPENROAD) scripts/check_outline.tcl
