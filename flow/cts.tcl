@@ -173,28 +173,208 @@ proc remove_unloaded {net} {
     }
 }
 
+# The H-tree reaches a gate near the clock pin by way of the die's centre.
+# Ungated tree nets driven from within 30 um of a gate are the other places
+# it can hang from. The latest arrival among a net's loads stands for the
+# gate's, since the gate can join the net's tree at its far end.
+proc nearby_tree_nets {handle} {
+    lassign [[$handle getInst] getLocation] x y
+    set limit [ord::microns_to_dbu 30.0]
+    set refused [expr {[dict exists $::refused $handle] ? [dict get $::refused $handle] : {}}]
+    set nets {}
+    foreach net $::ungated_nets {
+        if {$net eq [$handle getNet] || $net in $refused} continue
+        set driver [clock_driver $net]
+        lassign [[$driver getInst] getLocation] driver_x driver_y
+        if {abs($driver_x - $x) + abs($driver_y - $y) > $limit} continue
+        set latest [arrival $driver]
+        foreach iterm [$net getITerms] {
+            if {$iterm ne $driver} {
+                set latest [expr {max($latest, [arrival $iterm])}]
+            }
+        }
+        lappend nets $net $latest
+    }
+    return $nets
+}
+
+# Nets of the tree above every clock gate, driven by a buffer
+proc ungated_tree_nets {} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [clock_driver $net]
+        if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+        set gated 0
+        foreach cell [cells_above $driver] {
+            if {[is_clock_gate $cell]} {
+                set gated 1
+                break
+            }
+        }
+        if {!$gated && ![is_clock_gate [$driver getInst]]} {
+            lappend nets $net
+        }
+    }
+    return $nets
+}
+
 # A branch that is late by more than the tolerance is hung from the net above
-# it whose arrival comes nearest to the one it needs. Returns 1 if it moved.
-proc advance_branch {handle late tolerance} {
+# it, or near it, whose arrival comes nearest to the one it needs, if that is nearer than
+# where it hangs now and not so early that one delay step would not bring it
+# back. Returns 1 if it moved. The old net keeps its buffer until the
+# balancing ends, so that a move can be taken back.
+proc advance_branch {handle late tolerance step} {
     set want [expr {[arrival $handle] - $late}]
     set best ""
-    set best_error [expr {$late - $tolerance}]
+    set best_error $late
+    set candidates {}
     foreach cell [cells_above $handle] {
         set input [$cell findITerm [expr {[is_clock_gate $cell] ? "CLK" : "A"}]]
-        set error [expr {abs([arrival $input] - $want)}]
-        if {$error < $best_error} {
-            set best_error $error
-            set best [$input getNet]
+        lappend candidates [$input getNet] [arrival $input]
+    }
+    if {[is_clock_gate [$handle getInst]]} {
+        lappend candidates {*}[nearby_tree_nets $handle]
+    }
+    set refused [expr {[dict exists $::refused $handle] ? [dict get $::refused $handle] : {}}]
+    foreach {net time} $candidates {
+        set error [expr {$time - $want}]
+        if {$net ni $refused && $error >= -$tolerance - $step && abs($error) < $best_error} {
+            set best_error [expr {abs($error)}]
+            set best $net
+            set best_time $time
         }
     }
     if {$best eq ""} {
         return 0
     }
-    set old [$handle getNet]
+    dict incr ::advances [pin_name $handle]
+    if {[dict get $::advances [pin_name $handle]] > 3} {
+        return 0
+    }
+    dict set ::moves $handle [list [$handle getNet] $late]
+    puts [format "advance_branch: %s %.1f ps late, to %s at %.1f ps" [pin_name $handle] $late [$best getName] $best_time]
     $handle disconnect
     $handle connect $best
-    remove_unloaded $old
     return 1
+}
+
+# The arrival after a move is a guess, as the new net gets a load and a gate
+# hung from a nearby net sees that net's wire. A moved branch that ended no
+# nearer the target goes back to its old net and never tries the new one again.
+proc revert_worse_moves {clock target} {
+    set branches [clock_branches $clock]
+    set reverted 0
+    dict for {handle move} $::moves {
+        lassign $move old late_before
+        if {![dict exists $branches $handle]} continue
+        set late [expr {[lindex [arrival_span [dict get $branches $handle]] 1] - $target}]
+        if {abs($late) < abs($late_before)} continue
+        puts [format "revert_worse_moves: %s %.1f ps late after the move, back to %s" [pin_name $handle] $late [$old getName]]
+        dict lappend ::refused $handle [$handle getNet]
+        $handle disconnect
+        $handle connect $old
+        incr reverted
+    }
+    if {$reverted} {
+        estimate_parasitics -placement
+    }
+    return $reverted
+}
+
+proc remove_unloaded_tree {} {
+    set block [ord::get_db_block]
+    set names {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] eq "CLOCK" && [llength [$net getITerms]] == 1 && ![llength [$net getBTerms]]} {
+            lappend names [$net getName]
+        }
+    }
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            remove_unloaded $net
+        }
+    }
+}
+
+# A gate's loads, split along the longer side of their box until every group
+# spans at most max_span um in both directions
+proc pin_location {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+    }
+    return [list $x $y]
+}
+
+proc split_loads {loads max_span} {
+    set xs [lmap load $loads {lindex [pin_location $load] 0}]
+    set ys [lmap load $loads {lindex [pin_location $load] 1}]
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set width [ord::dbu_to_microns [expr {[lindex $xs end] - [lindex $xs 0]}]]
+    set height [ord::dbu_to_microns [expr {[lindex $ys end] - [lindex $ys 0]}]]
+    if {[llength $loads] < 4 || max($width, $height) <= $max_span} {
+        return [list $loads]
+    }
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set keyed [lmap load $loads {list [lindex [pin_location $load] $axis] $load}]
+    set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+    set middle [expr {[llength $sorted] / 2}]
+    return [concat [split_loads [lrange $sorted 0 [expr {$middle - 1}]] $max_span] \
+        [split_loads [lrange $sorted $middle end] $max_span]]
+}
+
+proc median_location {loads} {
+    set xs [lsort -integer [lmap load $loads {lindex [pin_location $load] 0}]]
+    set ys [lsort -integer [lmap load $loads {lindex [pin_location $load] 1}]]
+    set middle [expr {[llength $loads] / 2}]
+    return [list [lindex $xs $middle] [lindex $ys $middle]]
+}
+
+# Several clock gates serve registers spread over half the die (the lane
+# networks, the port slices, the twiddle pipeline), and the tree builder
+# hangs a whole H-tree below each gate, up to 160 ps of insertion with long
+# leaf wires. Each such gate is cloned, one copy per group of its registers
+# no wider than max_span, and every copy sits at the median of its group.
+# The copies share the clock, enable and test enable of the gate, so the
+# netlist stays equivalent.
+proc split_clock_gates {max_span} {
+    set block [ord::get_db_block]
+    set gates [lmap inst [$block getInsts] {expr {[is_clock_gate $inst] ? $inst : [continue]}}]
+    set clones 0
+    set moved 0
+    foreach gate $gates {
+        set output [[$gate findITerm GCLK] getNet]
+        set loads [lmap iterm [$output getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        if {![llength $loads]} continue
+        set groups [split_loads $loads $max_span]
+        $gate setLocation {*}[median_location [lindex $groups 0]]
+        incr moved
+        set index 0
+        foreach group [lrange $groups 1 end] {
+            incr index
+            set clone [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_split$index"]
+            foreach pin {CLK ENA SE} {
+                set net [[$gate findITerm $pin] getNet]
+                if {$net ne "NULL"} {
+                    [$clone findITerm $pin] connect $net
+                }
+            }
+            set net [odb::dbNet_create $block "[$output getName]_split$index"]
+            $net setSigType CLOCK
+            [$clone findITerm GCLK] connect $net
+            foreach load $group {
+                $load disconnect
+                $load connect $net
+            }
+            $clone setLocation {*}[median_location $group]
+            $clone setPlacementStatus PLACED
+            incr clones
+        }
+    }
+    puts "split_clock_gates: $clones copies of [llength $gates] gates, $moved gates at the median of their registers"
 }
 
 set clock_delays 0
@@ -206,23 +386,42 @@ proc delay_branch {iterm cell} {
         -buffer_name $name -net_name ${name}_net
 }
 
+# The delay that the tree builder's balancing buffers add above a pin
+proc padding_above {iterm} {
+    set padding 0.0
+    foreach cell [cells_above $iterm] {
+        set name [$cell getName]
+        if {[string match delaybuf* $name] || [string match clock_delay* $name]} {
+            set padding [expr {$padding + [arrival [$cell findITerm Y]] - [arrival [$cell findITerm A]]}]
+        }
+    }
+    return $padding
+}
+
 # The tree builder balances its clock-gate tree against the ungated registers
 # by cell delays alone and pads with chains of delay buffers, so branches with
-# long wires end late. This moves each branch's mean late arrival at SS to
-# within the tolerance of the clock's mean: late branches are hung from an
+# long wires end late, and the whole tree is padded to them. This moves the
+# latest register of each branch at SS to within the tolerance of the latest
+# branch as it would be without the padding: late branches are hung from an
 # earlier net of the tree, single-load buffers above branches that are all
 # late are taken out, then early branches get a buffer at their handle. Odb
 # edits leave the estimator stale, so it runs again after each.
 proc balance_clock {clock tolerance delay_cell step report} {
-    set branches [clock_branches $clock]
-    set target [mean_arrival [concat {*}[dict values $branches]]]
+    set ::advances {}
+    set ::refused {}
+    set target 0.0
+    dict for {handle pins} [clock_branches $clock] {
+        set floor [expr {[lindex [arrival_span $pins] 1] - [padding_above $handle]}]
+        set target [expr {max($target, $floor)}]
+    }
+    puts [format "balance_clock: %s branches to %.1f ps at their latest register" $clock $target]
     for {set pass 0} {$pass < 30} {incr pass} {
         set branches [clock_branches $clock]
         set lateness {}
         set branch_lateness {}
         set early {}
         dict for {handle pins} $branches {
-            set late [expr {[mean_arrival $pins] - $target}]
+            set late [expr {[lindex [arrival_span $pins] 1] - $target}]
             dict set branch_lateness $handle $late
             foreach cell [cells_above $handle] {
                 if {[is_clock_gate $cell]} continue
@@ -236,14 +435,17 @@ proc balance_clock {clock tolerance delay_cell step report} {
         }
 
         set advanced 0
+        set ::moves {}
+        set ::ungated_nets [ungated_tree_nets]
         dict for {handle late} $branch_lateness {
             if {$late > $tolerance} {
-                incr advanced [advance_branch $handle $late $tolerance]
+                incr advanced [advance_branch $handle $late $tolerance $step]
             }
         }
         if {$advanced} {
-            puts "balance_clock: $advanced late branches hung higher in the tree"
             estimate_parasitics -placement
+            set reverted [revert_worse_moves $clock $target]
+            puts "balance_clock: $advanced late branches hung higher in the tree, $reverted of them moved back"
             continue
         }
 
@@ -265,6 +467,8 @@ proc balance_clock {clock tolerance delay_cell step report} {
         estimate_parasitics -placement
         if {![llength $early]} break
     }
+    remove_unloaded_tree
+    estimate_parasitics -placement
 
     set lines [list [format "%s: target %.1f ps, %d delay buffers added" $clock $target $::clock_delays]]
     dict for {handle pins} [clock_branches $clock] {
@@ -290,6 +494,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # tree
+split_clock_gates 50.0
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
     -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
     -sink_clustering_enable -repair_clock_nets
@@ -313,9 +518,14 @@ free_scan_enable
 estimate_parasitics -placement
 report_corners $build/reports/4_cts_tree_slack.txt $corners
 
-# The SRAM inputs hold for 50 ps, which the Liberty carries, so the common margin serves.
+# The SRAM inputs hold for 50 ps, which the Liberty carries, so the common
+# margin serves. A scan hop between two registers on one leaf net has about
+# 14 ps of hold slack at FF, since the common clock path drops out, and a
+# margin of 15 ps gave nearly every hop a buffer (5,353 of 7,063 hold buffers
+# in the fourth pass). The margin is therefore 5 ps, and the eco stage
+# repairs what extraction moves below zero.
 repair_timing -setup -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 15 -max_buffer_percent 30 -verbose
+repair_timing -hold -hold_margin 5 -max_buffer_percent 30 -verbose
 detailed_placement
 check_placement -verbose
 global_connect
@@ -327,6 +537,7 @@ report_corners $build/reports/4_cts_slack.txt $corners
 report_clocks $build/reports/4_cts_clocks.txt $corners
 report_utilization $build/reports/4_cts_utilization.txt
 report_vt $build/reports/4_cts_vt.txt
+report_hold_buffers $build/reports/4_cts_hold_buffers.txt
 report_timing $build/reports/4_cts_timing.txt
 
 write_stage 4_cts

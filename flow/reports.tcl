@@ -140,3 +140,86 @@ proc report_clocks {file corners} {
         report_clock_skew -scenes $corner -digits 1 >> $file
     }
 }
+
+# Hold buffers (the repair names them hold*) by the endpoint class they serve:
+# SRAM inputs, scan inputs of flops, outputs and paths from inputs, and the
+# functional paths between registers. A buffer whose chain reaches several
+# classes counts once, in the first of that order.
+proc hold_endpoint_classes {inst seen} {
+    set classes {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set load [$iterm getInst]
+        set master [$load getMaster]
+        if {[string match hold* [$load getName]] && ![dict exists $seen [$load getName]]} {
+            dict set seen [$load getName] 1
+            lappend classes {*}[hold_endpoint_classes $load $seen]
+        } elseif {[$master isBlock]} {
+            lappend classes sram
+        } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+            lappend classes scan
+        } else {
+            lappend classes register
+        }
+    }
+    if {[llength [[[$inst findITerm Y] getNet] getBTerms]]} {
+        lappend classes port
+    }
+    return $classes
+}
+
+proc hold_chain_source_is_port {inst} {
+    set net [[$inst findITerm A] getNet]
+    while {1} {
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match hold* [$driver getName]] && ![string match input* [$driver getName]]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+}
+
+proc report_hold_buffers {file} {
+    set counts {sram 0 scan 0 port 0 register 0}
+    set areas {sram 0.0 scan 0.0 port 0.0 register 0.0}
+    set total_cells 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] && [$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
+            incr total_cells
+        }
+        if {![string match hold* [$inst getName]]} continue
+        set classes [hold_endpoint_classes $inst {}]
+        if {[hold_chain_source_is_port $inst]} {
+            lappend classes port
+        }
+        foreach class {sram scan port register} {
+            if {$class in $classes} break
+        }
+        dict incr counts $class
+        set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        dict set areas $class [expr {[dict get $areas $class] + $area}]
+    }
+    set lines [list [format "%-34s %6s %9s" class cells "area um2"]]
+    set names {sram "SRAM inputs" scan "scan inputs (SI)" port "ports" register "functional, register to register"}
+    set count_sum 0
+    set area_sum 0.0
+    dict for {class name} $names {
+        lappend lines [format "%-34s %6d %9.1f" $name [dict get $counts $class] [dict get $areas $class]]
+        incr count_sum [dict get $counts $class]
+        set area_sum [expr {$area_sum + [dict get $areas $class]}]
+    }
+    lappend lines [format "%-34s %6d %9.1f  (of %d cells)" total $count_sum $area_sum $total_cells]
+    set handle [open $file w]
+    puts $handle [join $lines "\n"]
+    close $handle
+    puts [join $lines "\n"]
+}

@@ -25,11 +25,11 @@ report_corners $build/reports/5_1_global_route_pre_repair_slack.txt $corners
 # on 25 fF nets), so repair keeps a margin of 20% on slew and load.
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100 -verbose
-# A margin of 30 ps left the repair inserting buffers on one scan input
-# without gain (network_x[46]_reg/SI stayed at 10.3 ps after 600 buffers), so
-# it stays at 15 ps, and the eco stage takes the few paths that extraction
-# moves below zero.
-repair_timing -hold -hold_margin 15 -max_buffer_percent 30 -verbose
+# A hold margin of 10 ps keeps most scan hops on one leaf net (about 14 ps
+# of slack) free of buffers, and covers most of what extraction moves. In
+# the fourth pass one port path moved by 19 ps, and the eco stage takes such
+# paths.
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_congestion_repair.rpt
@@ -41,6 +41,7 @@ set_case_analysis 0 [get_ports scan_en]
 report_corners $build/reports/5_1_global_route_slack.txt $corners
 report_timing $build/reports/5_1_global_route_timing.txt
 report_utilization $build/reports/5_1_global_route_utilization.txt
+report_hold_buffers $build/reports/5_1_global_route_hold_buffers.txt
 write_db $build/5_1_global_route.odb
 
 # Detailed routing starts only with timing nearly met at global route.
