@@ -11,9 +11,34 @@ load_database $build/5_route.odb $corners
 set ::clock_tree_built 1
 read_mode func
 
+# Extraction orders every signal wire again and drops the router's patches,
+# and the detailed router then read 1.9 million markers on untouched nets.
+# Each routed wire is therefore set aside during extraction, with a copy in
+# its place, and put back once the parasitics are in the timer. The copies'
+# RC networks go with them, as they no longer match the wires.
+proc extract_routed {} {
+    global build corners
+    set block [ord::get_db_block]
+    set wires {}
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {[$net isSpecial] || $wire eq "NULL"} continue
+        $wire detach
+        [odb::dbWire_create $net] append $wire
+        dict set wires $net $wire
+    }
+    extract_corners $build/5_2_eco $corners
+    dict for {net wire} $wires {
+        $net destroyParasitics
+        odb::dbWire_destroy [$net getWire]
+        $wire attach $net
+        $net setWireOrdered 0
+    }
+}
+
 # extracted parasitics
 define_process_corner -ext_model_index 0 X
-extract_corners $build/5_2_eco $corners
+extract_routed
 
 proc misses {} {
     set counts {}
@@ -47,22 +72,81 @@ set shortfall_before [shortfall]
 set slews_before [sta::max_slew_violation_count]
 puts "eco: before, $before"
 
-# Each cell's master and place, to find what the repair changed
+# Each cell's master, place and nets, to find what the repair changed
 proc cell_states {} {
     set states {}
     foreach inst [[ord::get_db_block] getInsts] {
-        dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                lappend nets [[$iterm getMTerm] getName] [$net getName]
+            }
+        }
+        dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
     }
     return $states
 }
 
+# Worst setup and hold slack of each endpoint over both corners
+proc endpoint_slacks {} {
+    set slacks {}
+    foreach pin [sta::endpoints] {
+        dict set slacks [get_full_name $pin] [list [get_property $pin slack_max] [get_property $pin slack_min]]
+    }
+    return $slacks
+}
+
+proc destroy_wire {net} {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
+proc find_net {name} {
+    set block [ord::get_db_block]
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ ""} $name]]
+    }
+    return $net
+}
+
+# signal nets named in the router's DRC report
+proc marker_nets {report} {
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set nets {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        set net [find_net $name]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set nets $net 1
+        }
+    }
+    return [dict keys $nets]
+}
+
 set repaired 0
+set new_cells 0
+set resized_cells 0
+set moved_cells 0
+set removed_cells 0
+set rewired_cells 0
+set touched {}
+set route_rounds 0
+set route_failure ""
 if {[needs_repair]} {
     set cells_before [cell_states]
+    set slacks_before [endpoint_slacks]
 
-    # repair
+    # repair, with the global router following the changes
+    set_global_routing_layer_adjustment $signal_layers 0.25
+    global_route -start_incremental
     repair_design -slew_margin 5 -cap_margin 5
-    repair_timing -setup -repair_tns 100 -verbose
+    # Setup at SS is repaired to 10 ps, so that the hold buffers and the
+    # new routing leave it positive.
+    repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
     repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -verbose
 
     # Only new and resized cells move in legalization.
@@ -82,59 +166,236 @@ if {[needs_repair]} {
     check_placement -verbose
     global_connect
 
-    set changed 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-            incr changed
-        }
-    }
-    if {[dict size $cells_before] != [llength [[ord::get_db_block] getInsts]]} {
-        incr changed
-    }
-    puts "eco: $changed cells new, resized or moved"
-
-    # A detailed route of the touched nets alone stopped on a pin with no
-    # access point (DRT-1231), and one with the first route's guides still
-    # stored routed every net again over its old wires. The signal wires
-    # therefore go, and both routers run again on the repaired netlist.
-    if {$changed} {
-        foreach net [[ord::get_db_block] getNets] {
-            if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
+    # touched nets: every net on a new, resized, moved or removed cell, and
+    # on a pin that changed its net
+    set cells_after [cell_states]
+    dict for {name state} $cells_after {
+        lassign $state master location nets
+        if {![dict exists $cells_before $name]} {
+            incr new_cells
+        } else {
+            lassign [dict get $cells_before $name] master_before location_before nets_before
+            if {$master ne $master_before} {
+                incr resized_cells
+            } elseif {$location ne $location_before} {
+                incr moved_cells
+            } else {
+                if {$nets ne $nets_before} {
+                    incr rewired_cells
+                    foreach pin [lsort -unique [concat [dict keys $nets] [dict keys $nets_before]]] {
+                        set net [expr {[dict exists $nets $pin] ? [dict get $nets $pin] : ""}]
+                        set net_before [expr {[dict exists $nets_before $pin] ? [dict get $nets_before $pin] : ""}]
+                        if {$net ne $net_before} {
+                            dict set touched $net 1
+                            dict set touched $net_before 1
+                        }
+                    }
+                }
+                continue
             }
         }
-        set_global_routing_layer_adjustment $signal_layers 0.25
-        pin_access
-        global_route -congestion_report_file $build/reports/5_2_eco_congestion.rpt -verbose
-        detailed_route -output_drc $build/reports/5_2_eco_drc.rpt -verbose 1
-        set repaired 1
+        foreach {pin net} $nets {
+            dict set touched $net 1
+        }
+    }
+    dict unset touched ""
+
+    # In the fourth pass and since, the detailed router stopped with DRT-1231
+    # on pins of unchanged cells that abut a new one, one pin a round at about
+    # five minutes each. The signal nets of every cell within 1 um of a new
+    # cell are therefore routed again from the start.
+    set reach [ord::microns_to_dbu 1.0]
+    set rows {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set box [$inst getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+    set neighbours {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[dict exists $cells_before [$inst getName]]} continue
+        set box [$inst getBBox]
+        dict for {y cells} $rows {
+            if {$y < [$box yMin] - $reach - [$box getDY] || $y > [$box yMax] + $reach} continue
+            foreach cell $cells {
+                lassign $cell x0 x1 other
+                if {$x1 >= [$box xMin] - $reach && $x0 <= [$box xMax] + $reach && $other ne $inst} {
+                    dict set neighbours $other 1
+                }
+            }
+        }
+    }
+    set neighbour_nets 0
+    foreach inst [dict keys $neighbours] {
+        if {[[$inst getMaster] isBlock]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+            if {![dict exists $touched [$net getName]]} {
+                dict set touched [$net getName] 1
+                incr neighbour_nets
+            }
+        }
+    }
+    puts "eco: [dict size $neighbours] cells beside new cells, $neighbour_nets of their nets added"
+
+    dict for {name state} $cells_before {
+        if {![dict exists $cells_after $name]} {
+            incr removed_cells
+            foreach {pin net} [lindex $state 2] {
+                dict set touched $net 1
+            }
+        }
+    }
+    set changed [expr {$new_cells + $resized_cells + $moved_cells + $removed_cells + $rewired_cells}]
+    puts "eco: $changed cells changed ($new_cells new, $resized_cells resized, $moved_cells moved,\
+        $removed_cells removed, $rewired_cells rewired), [dict size $touched] nets touched"
+
+    # Only the touched nets lose their wires. The rest keep wires and guides,
+    # and the detailed router leaves nets with wires alone in its first passes.
+    if {$changed} {
+        set block [ord::get_db_block]
+        foreach name [dict keys $touched] {
+            set net [$block findNet $name]
+            if {$net eq "NULL"} {
+                dict unset touched $name
+            } else {
+                destroy_wire $net
+            }
+        }
+        global_route -end_incremental -congestion_report_file $build/reports/5_2_eco_congestion.rpt
+        foreach name [dict keys $touched] {
+            set net [$block findNet $name]
+            if {![llength [$net getGuides]] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                error "eco: touched net $name has no guides after global route"
+            }
+        }
+        set rerouted [dict size $touched]
+
+        # A pin whose access changed beside a new cell can stop the router
+        # with DRT-1231 on a net the repair did not touch. The nets of that
+        # pin's cell then lose their wires too, clock nets aside, and the
+        # route starts again, for a few rounds at most. The router also leaves
+        # shorts against the kept wires of untouched nets (754 in the first
+        # trial, none repaired after the fourth iteration), so the nets named
+        # in its markers lose their wires and are routed again, twice at most.
+        set marker_rounds 0
+        while {1} {
+            incr route_rounds
+            set failed [catch {tee -variable route_log \
+                [list detailed_route -output_drc $build/reports/5_2_eco_drc.rpt -droute_end_iter 24 -verbose 1]} message]
+            if {!$failed} {
+                set markers [drt::detailed_route_num_drvs]
+                if {!$markers || $marker_rounds >= 2} {
+                    set repaired 1
+                    break
+                }
+                incr marker_rounds
+                set nets [marker_nets $build/reports/5_2_eco_drc.rpt]
+                foreach net $nets {
+                    destroy_wire $net
+                    dict set touched [$net getName] 1
+                }
+                puts "eco: $markers DRC markers, the wires of their [llength $nets] nets destroyed, [dict size $touched] nets in all"
+                continue
+            }
+            if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
+                error "eco: detailed route failed: $message"
+            }
+            if {$route_rounds >= 8} {
+                set route_failure "DRT-1231 on $pin in round $route_rounds"
+                puts "eco: $route_failure, rounds spent"
+                break
+            }
+            set slash [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+            if {$inst eq "NULL"} {
+                set inst [$block findInst [string map {\\ ""} [string range $pin 0 [expr {$slash - 1}]]]]
+            }
+            if {$inst eq "NULL"} {
+                error "eco: DRT-1231 on $pin, whose cell is not in the block"
+            }
+            set mterm [string range $pin [expr {$slash + 1}] end]
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net isSpecial]} continue
+                if {[$net getSigType] eq "CLOCK" && [[$iterm getMTerm] getName] ne $mterm} continue
+                destroy_wire $net
+                dict set touched [$net getName] 1
+            }
+            puts "eco: DRT-1231 on $pin, its cell's nets rerouted, [dict size $touched] nets in all"
+        }
     }
 }
 
-# The new routing moves every wire, and with it the timing by some tens of
-# ps, so the repaired database is kept only if it misses by less.
+# The repaired database is kept only if it routed clean and misses by less.
 set after $before
-set kept repaired
+set kept routed
+set markers 0
+set untouched ""
 if {$repaired} {
-    extract_corners $build/5_2_eco $corners
+    set markers [drt::detailed_route_num_drvs]
+    extract_routed
     set after [misses]
     puts "eco: after, $after"
     set better [expr {[shortfall] > $shortfall_before
         || ([shortfall] == $shortfall_before && [sta::max_slew_violation_count] < $slews_before)}]
-    if {!$better || [drt::detailed_route_num_drvs]} {
-        set kept routed
+    if {$better && !$markers} {
+        set kept repaired
     }
-} else {
-    set kept routed
+
+    # endpoints outside the fan-out of the touched nets
+    set pins {}
+    set block [ord::get_db_block]
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            lappend pins [get_pins -quiet [$iterm getName]]
+        }
+    }
+    set affected {}
+    if {[llength $pins]} {
+        foreach pin [get_fanout -from [concat {*}$pins] -endpoints_only -flat -trace_arcs all] {
+            dict set affected [get_full_name $pin] 1
+        }
+    }
+    set count 0
+    set setup_moves {}
+    set hold_moves {}
+    dict for {name slacks} [endpoint_slacks] {
+        if {[dict exists $affected $name] || ![dict exists $slacks_before $name]} continue
+        lassign $slacks setup hold
+        lassign [dict get $slacks_before $name] setup_before hold_before
+        if {abs($setup) > 1e6 || abs($hold) > 1e6 || abs($setup_before) > 1e6 || abs($hold_before) > 1e6} continue
+        incr count
+        lappend setup_moves [expr {$setup - $setup_before}]
+        lappend hold_moves [expr {$hold - $hold_before}]
+    }
+    set setup_moves [lsort -real $setup_moves]
+    set hold_moves [lsort -real $hold_moves]
+    set untouched [format "%d endpoints, setup %+.1f to %+.1f ps, hold %+.1f to %+.1f ps" $count \
+        [lindex $setup_moves 0] [lindex $setup_moves end] [lindex $hold_moves 0] [lindex $hold_moves end]]
+    puts "eco: untouched $untouched"
 }
 
 # checks
-set markers [expr {$repaired ? [drt::detailed_route_num_drvs] : 0}]
 set handle [open $build/reports/5_2_eco_checks.txt w]
 puts $handle "before              $before"
 puts $handle "after               $after"
-puts $handle "router DRC markers  $markers"
+if {[info exists changed]} {
+    puts $handle "cells changed       $changed ($new_cells new, $resized_cells resized, $moved_cells moved,\
+        $removed_cells removed, $rewired_cells rewired)"
+}
+if {$route_rounds} {
+    puts $handle "nets rerouted       [dict size $touched] ($rerouted touched by the repair, in $route_rounds rounds)"
+    puts $handle "router DRC markers  $markers"
+}
+if {$route_failure ne ""} {
+    puts $handle "route failed        $route_failure"
+}
+if {$untouched ne ""} {
+    puts $handle "untouched endpoints $untouched"
+}
 puts $handle "database kept       $kept"
 close $handle
 puts "eco: $markers DRC markers, $kept database kept"

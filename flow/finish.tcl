@@ -39,6 +39,7 @@ report_clocks $build/reports/6_final_clocks.txt $corners
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build/reports/6_final_electrical.txt
 report_utilization $build/reports/6_final_utilization.txt
 report_vt $build/reports/6_final_vt.txt
+report_hold_buffers $build/reports/6_final_hold_buffers.txt
 report_ir $build/reports/6_final_ir.txt ss
 
 # picture of the routed block, supply grid hidden
