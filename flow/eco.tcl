@@ -103,30 +103,6 @@ proc destroy_wire {net} {
     }
 }
 
-proc find_net {name} {
-    set block [ord::get_db_block]
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ ""} $name]]
-    }
-    return $net
-}
-
-# signal nets named in the router's DRC report
-proc marker_nets {report} {
-    set handle [open $report]
-    set text [read $handle]
-    close $handle
-    set nets {}
-    foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-        set net [find_net $name]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-            dict set nets $net 1
-        }
-    }
-    return [dict keys $nets]
-}
-
 set repaired 0
 set new_cells 0
 set resized_cells 0
@@ -200,44 +176,6 @@ if {[needs_repair]} {
     }
     dict unset touched ""
 
-    # In the fourth pass and since, the detailed router stopped with DRT-1231
-    # on pins of unchanged cells that abut a new one, one pin a round at about
-    # five minutes each. The signal nets of every cell within 1 um of a new
-    # cell are therefore routed again from the start.
-    set reach [ord::microns_to_dbu 1.0]
-    set rows {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set box [$inst getBBox]
-        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-    }
-    set neighbours {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[dict exists $cells_before [$inst getName]]} continue
-        set box [$inst getBBox]
-        dict for {y cells} $rows {
-            if {$y < [$box yMin] - $reach - [$box getDY] || $y > [$box yMax] + $reach} continue
-            foreach cell $cells {
-                lassign $cell x0 x1 other
-                if {$x1 >= [$box xMin] - $reach && $x0 <= [$box xMax] + $reach && $other ne $inst} {
-                    dict set neighbours $other 1
-                }
-            }
-        }
-    }
-    set neighbour_nets 0
-    foreach inst [dict keys $neighbours] {
-        if {[[$inst getMaster] isBlock]} continue
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
-            if {![dict exists $touched [$net getName]]} {
-                dict set touched [$net getName] 1
-                incr neighbour_nets
-            }
-        }
-    }
-    puts "eco: [dict size $neighbours] cells beside new cells, $neighbour_nets of their nets added"
-
     dict for {name state} $cells_before {
         if {![dict exists $cells_after $name]} {
             incr removed_cells
@@ -274,34 +212,38 @@ if {[needs_repair]} {
         # A pin whose access changed beside a new cell can stop the router
         # with DRT-1231 on a net the repair did not touch. The nets of that
         # pin's cell then lose their wires too, clock nets aside, and the
-        # route starts again, for a few rounds at most. The router also leaves
-        # shorts against the kept wires of untouched nets (754 in the first
-        # trial, none repaired after the fourth iteration), so the nets named
-        # in its markers lose their wires and are routed again, twice at most.
-        set marker_rounds 0
+        # route starts again. Against the kept wires the router cleared most
+        # markers in four iterations and none after (754 left in the first
+        # trial, 6,454 when the nets of every cell beside a new one were
+        # routed again too), so it gets eight. If markers are left, every
+        # signal net loses its wires and is routed again on its kept guide.
+        set full_route 0
+        set iterations 8
         while {1} {
             incr route_rounds
-            set failed [catch {tee -variable route_log \
-                [list detailed_route -output_drc $build/reports/5_2_eco_drc.rpt -droute_end_iter 24 -verbose 1]} message]
+            set failed [catch {tee -variable route_log [list detailed_route -output_drc $build/reports/5_2_eco_drc.rpt \
+                -droute_end_iter $iterations -verbose 1]} message]
             if {!$failed} {
                 set markers [drt::detailed_route_num_drvs]
-                if {!$markers || $marker_rounds >= 2} {
+                if {!$markers || $full_route} {
                     set repaired 1
                     break
                 }
-                incr marker_rounds
-                set nets [marker_nets $build/reports/5_2_eco_drc.rpt]
-                foreach net $nets {
-                    destroy_wire $net
-                    dict set touched [$net getName] 1
+                set incremental_markers $markers
+                set full_route 1
+                set iterations 64
+                foreach net [$block getNets] {
+                    if {![$net isSpecial]} {
+                        destroy_wire $net
+                    }
                 }
-                puts "eco: $markers DRC markers, the wires of their [llength $nets] nets destroyed, [dict size $touched] nets in all"
+                puts "eco: $markers DRC markers after the incremental route, every signal net routed again on its guide"
                 continue
             }
             if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
                 error "eco: detailed route failed: $message"
             }
-            if {$route_rounds >= 8} {
+            if {$route_rounds >= 10} {
                 set route_failure "DRT-1231 on $pin in round $route_rounds"
                 puts "eco: $route_failure, rounds spent"
                 break
@@ -388,6 +330,9 @@ if {[info exists changed]} {
 }
 if {$route_rounds} {
     puts $handle "nets rerouted       [dict size $touched] ($rerouted touched by the repair, in $route_rounds rounds)"
+    if {$full_route} {
+        puts $handle "incremental route   $incremental_markers DRC markers left, every signal net routed again on its guide"
+    }
     puts $handle "router DRC markers  $markers"
 }
 if {$route_failure ne ""} {
