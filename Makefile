@@ -62,9 +62,11 @@ VIEWS_INPUTS    := flow/settings.tcl flow/views.tcl \
 .PHONY: all stack synth floorplan place cts route eco final views ci-flow clean FORCE
 all: place
 
-# Seven-layer stack, derived from the installed kit on every build
+# Seven-layer stack, derived from the installed kit on every build, with its
+# log beside it for the hand-off
 stack:
-	$(PYTHON) flow/make_stack.py --out $(KIT)
+	@mkdir -p $(KIT)
+	set -o pipefail; $(PYTHON) flow/make_stack.py --out $(KIT) 2>&1 | tee $(KIT)/make_stack.log
 
 # A stage reruns when the content of one of its inputs changes. Each hash
 # file is rewritten only when the hashes differ, so make sees a new date.
@@ -138,12 +140,14 @@ $(BUILD)/6_final.gds: $(BUILD)/5_2_eco.odb $(BUILD)/final.hash
 $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final_ss.spef $(BUILD)/6_final_ff.spef: $(BUILD)/6_final.gds
 	@test -f $@
 
-# hand-off views: netlist, parasitics and constraints in one session a mode,
-# then a Liberty model in one session a corner, the FF one last
+# hand-off views: the GDS and the seven-layer technology LEF with the stack
+# script's log, then netlists, parasitics and constraints in one session a
+# mode, and a Liberty model in one session a corner, the FF one last
 views: $(BUILD)/views/$(DESIGN)_ff.lib
 $(BUILD)/views/$(DESIGN)_ff.lib: $(BUILD)/6_final.gds $(BUILD)/views.hash
 	@rm -rf $(BUILD)/views
 	@mkdir -p $(BUILD)/views
+	cp $(BUILD)/6_final.gds $(KIT)/asap7_tech_7m.lef $(KIT)/make_stack.log $(BUILD)/views/
 	$(call run_logged,views_func,env VIEW_MODE=func $(OPENROAD) flow/views.tcl)
 	$(call run_logged,views_shift,env VIEW_MODE=shift $(OPENROAD) flow/views.tcl)
 	$(call run_logged,views_ss,env VIEW_CORNER=ss $(OPENROAD) flow/views.tcl)
@@ -157,7 +161,8 @@ $(BUILD)/views/$(DESIGN)_ff.lib: $(BUILD)/6_final.gds $(BUILD)/views.hash
 SIGNOFF_OUT  := build/signoff/$(DESIGN)
 SIGNOFF_LOGS := build/signoff/logs
 SIGNOFF_ARGS ?=
-FINAL_CHECKS := check_scan check_clock_tree check_slvt_share check_utilization check_gds_layers x-check check_outline
+FINAL_CHECKS := check_scan check_clock_tree check_slvt_share check_utilization check_gds_layers x-check check_outline \
+                check_abstract check_timing_model check_views_annotation check_handoff_gds
 .PHONY: signoff
 signoff: views
 	@rm -rf $(SIGNOFF_LOGS)
@@ -191,6 +196,8 @@ ci-flow: $(BUILD)/3_place.odb
 # model, own checks and tests
 include model/model.mk
 include scripts/checks.mk
+include scripts/integration.mk
+include scripts/views.mk
 
 .PHONY: test test-full unit-test x-check bench signoff-function ci
 
