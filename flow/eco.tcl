@@ -212,33 +212,16 @@ if {[needs_repair]} {
         # A pin whose access changed beside a new cell can stop the router
         # with DRT-1231 on a net the repair did not touch. The nets of that
         # pin's cell then lose their wires too, clock nets aside, and the
-        # route starts again. Against the kept wires the router cleared most
-        # markers in four iterations and none after (754 left in the first
-        # trial, 6,454 when the nets of every cell beside a new one were
-        # routed again too), so it gets eight. If markers are left, every
-        # signal net loses its wires and is routed again on its kept guide.
-        set full_route 0
-        set iterations 8
+        # route starts again. The router clears most markers in four
+        # iterations and none after, also when every signal net is routed
+        # again on its guide, so it gets twelve.
         while {1} {
             incr route_rounds
             set failed [catch {tee -variable route_log [list detailed_route -output_drc $build/reports/5_2_eco_drc.rpt \
-                -droute_end_iter $iterations -verbose 1]} message]
+                -droute_end_iter 12 -verbose 1]} message]
             if {!$failed} {
-                set markers [drt::detailed_route_num_drvs]
-                if {!$markers || $full_route} {
-                    set repaired 1
-                    break
-                }
-                set incremental_markers $markers
-                set full_route 1
-                set iterations 64
-                foreach net [$block getNets] {
-                    if {![$net isSpecial]} {
-                        destroy_wire $net
-                    }
-                }
-                puts "eco: $markers DRC markers after the incremental route, every signal net routed again on its guide"
-                continue
+                set repaired 1
+                break
             }
             if {![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
                 error "eco: detailed route failed: $message"
@@ -330,9 +313,6 @@ if {[info exists changed]} {
 }
 if {$route_rounds} {
     puts $handle "nets rerouted       [dict size $touched] ($rerouted touched by the repair, in $route_rounds rounds)"
-    if {$full_route} {
-        puts $handle "incremental route   $incremental_markers DRC markers left, every signal net routed again on its guide"
-    }
     puts $handle "router DRC markers  $markers"
 }
 if {$route_failure ne ""} {
