@@ -24,11 +24,15 @@ proc plain {name} {
     return [string map {\\ ""} $name]
 }
 
+# OpenROAD's console garbles one puts of more than 4 kB where the text
+# crosses 4096 bytes, so the report goes to the console line by line.
 proc write_report {path lines} {
     set handle [open $path w]
     puts $handle [join $lines "\n"]
     close $handle
-    puts [join $lines "\n"]
+    foreach line $lines {
+        puts $line
+    }
     puts "$::script: wrote $path"
 }
 
@@ -247,7 +251,7 @@ proc trace_chain {block chain} {
     set inversions 0
     while {1} {
         set stages [next_stages $net]
-        set where [expr {[llength $flops] ? "after [[lindex $flops end] getName]" : "at scan_in\[$chain\]"}]
+        set where [expr {[llength $flops] ? "after [plain_name [lindex $flops end]]" : "at scan_in\[$chain\]"}]
         if {[llength $stages] != 1} {
             error "chain $chain has [llength $stages] next stages $where"
         }
@@ -259,9 +263,10 @@ proc trace_chain {block chain} {
             }
             return [list $flops [expr {$inversions % 2}]]
         }
-        if {[llength $flops] > 100000} {
-            error "chain $chain does not end"
+        if {[dict exists $::on_chain [$target getName]]} {
+            error "chain $chain reaches [plain_name $target] again, which chain [dict get $::on_chain [$target getName]] holds"
         }
+        dict set ::on_chain [$target getName] $chain
         lappend flops $target
         set output [$target findITerm QN]
         if {$output eq "NULL"} {
@@ -270,7 +275,7 @@ proc trace_chain {block chain} {
             incr inversions
         }
         if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-            error "chain $chain stops at [$target getName], which drives nothing"
+            error "chain $chain stops at [plain_name $target], which drives nothing"
         }
         set net [$output getNet]
     }
@@ -296,6 +301,7 @@ proc chain_rows {block} {
 
     set rows {}
     set on_chains 0
+    set ::on_chain {}
     for {set chain 0} {[$block findBTerm "scan_in\[$chain\]"] ne "NULL"} {incr chain} {
         lassign [trace_chain $block $chain] members inverting
         set clocks {}
