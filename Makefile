@@ -126,11 +126,14 @@ $(BUILD)/5_route.odb: $(BUILD)/4_cts.odb $(BUILD)/route.hash
 		openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/route.tcl)
 
 # repair on the routed database with extracted parasitics, routing again
-# when it changed cells, and the better of the two databases kept
+# when it changed cells, and the better of the two databases kept. A kept
+# routed database is a copy with the route stage's date, so the target is
+# dated when the stage ends.
 eco: $(BUILD)/5_2_eco.odb
 $(BUILD)/5_2_eco.odb: $(BUILD)/5_route.odb $(BUILD)/eco.hash
 	$(call run_logged,5_2_eco,env THREADS=$(ROUTE_THREADS) OMP_NUM_THREADS=$(ROUTE_THREADS) \
 		openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco.tcl)
+	@touch $@ $(BUILD)/5_2_eco.def
 
 # fill, final database and DEF, parasitics and final timing, then the GDS,
 # which the session writes last
