@@ -176,6 +176,88 @@ Cases from the second reading
        has left.
      - ``core_reset``; ``ring_reset``
 
+Cases from the closure reading
+------------------------------
+
+After the fourth full pass the flow and its records were read once more for
+cases that fail now or can fail after a small change. Each row gives the fix
+and the run that shows it. The figures are in ``runs/closure.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 27 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CL-1
+     - The open rows ``oxt_ntt:slack:hold/*`` and ``oxt_ntt:clocks:slew/*``
+       covered every hold and slew item in both modes and at every corner, so
+       a new miss at SS in shift mode would have passed as open.
+     - serious
+     - Each row names one item (``hold/func/FF``, ``slew/func/TT`` and so on)
+       with its figure, and rows are removed as their items pass.
+     - every sign-off run, which fails on an item that no row names
+   * - CL-2
+     - The eco stage destroyed every signal wire and routed the block again.
+       In the fourth pass its three-cell hold repair cost 26.9 ps of setup, so
+       the stage threw the repair away and could never land a late fix.
+     - serious
+     - Only the nets of new, resized, moved or rewired cells lose their wires,
+       inside ``global_route -start_incremental`` and ``-end_incremental``.
+       Where the detailed router stops with DRT-1231 on a pin, that pin's
+       cell's nets are routed again too. The stage reports the nets rerouted
+       and how far untouched endpoints moved. Still open: in the release run
+       the repair met every figure, but the router left 795 markers, which
+       stay at the same places when every net is routed again, so the stage
+       kept the routed database.
+     - ``runs/closure.rst``, eco stage; ``runs/release_1_0.rst``
+   * - CL-3
+     - The clock tree met its limits by moving cells after the builder. A
+       gate whose registers spread over 90 um left 74.2 ps of clock-pin slew
+       at TT, and branches balanced on their mean kept their latest registers
+       over 350 ps at SS.
+     - serious
+     - Every clock gate whose registers span more than 50 um is cloned before
+       the tree is built, one copy at the median of each group of its
+       registers (47 copies of 38 gates), which keeps the netlist equivalent.
+       Branches are balanced on their latest register against the latest
+       branch without the builder's padding, and a late gate can also hang
+       from an ungated tree net within 30 um. A move that ends no nearer its
+       target is taken back. Insertion now meets 350 ps with 11 ps to spare.
+       Still open: 16 clock pins have 73.3 ps of slew at TT on one leaf net.
+     - ``check_clock_tree`` at SS, TT and FF on the final layout; the
+       sign-off command's ``clocks`` check
+   * - CL-4
+     - Hold buffers were about a tenth of the cells (7,063 in the fourth
+       pass), three quarters of them on scan SI hops between registers on one
+       leaf net, which have about 14 ps of hold slack at FF.
+     - moderate
+     - The repair margin is 5 ps at the clock tree stage and 10 ps at global
+       route instead of 15, and the eco stage repairs what extraction moves
+       below zero. Each stage reports the hold buffers by endpoint class.
+     - ``4_cts_hold_buffers.txt``, ``5_1_global_route_hold_buffers.txt``
+   * - CL-5
+     - The floorplan derived the die from the netlist on every run, so a new
+       synthesis result or a cloned gate could move the outline that the
+       chip's floorplan holds fixed.
+     - serious
+     - The die and core are fixed numbers in ``flow/settings.tcl``. The
+       floorplan stops when the netlist fills the core more than 1.2 points
+       away from 46%, and ``check_outline`` checks the built outline against
+       the numbers.
+     - ``check_outline`` in CI and in ``make signoff``
+   * - CL-6
+     - SRAM-path slack at SS and FF, macro power and the IR figure rest on the
+       SRAM's typical view with a 10% derate and the planned 2.5 mW a macro,
+       but the records gave them as measured.
+     - moderate
+     - The README, the run table and the integration notes mark them as
+       estimates.
+     - README, ``runs/README.rst``, integration notes
+
 Checks that held
 ----------------
 

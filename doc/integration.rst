@@ -1,134 +1,753 @@
-Integration notes
-=================
+Oxtongue-NTT integration notes
+==============================
 
-The chip carries 128 copies of ``oxt_ntt``, each beside a scratchpad bank, in a
-row of abutted units that share the M7 power straps and the configuration ring.
-These notes give what the top level needs to place, connect, time and power one
-unit. The ports and their protocols are in the interface document (Oxtongue-NTT
-interface).
+``oxt_ntt`` is placed 128 times on the chip, each unit beside its scratchpad
+bank. A unit is one flat ASAP7 block of 246.24 x 164.16 um that holds 14 SRAM
+macros, uses the metal layers M1 to M7 only and is closed at 1.0 GHz. Its data
+ports face the scratchpad on the south edge, its command, ring, reset and scan
+ports are on the west edge, and its supply is joined on M7 at the north and
+south edges. These notes give what the top level needs to place, connect,
+clock, time and power a unit. The ports and their protocols are in the
+interface document (Oxtongue-NTT interface), and the floorplan and the clock
+tree are explained in the specification (Oxtongue-NTT specification, sections
+Floorplan and Clocking).
+
+Every figure names the run that made it. The run full-3 is ``make signoff``
+from a clean checkout of commit ``dd5135e``. The release run is the flow of
+commit ``a151980`` from an empty build folder to GDS with ``make signoff`` at
+``7e41859`` (``runs/release_1_0.rst``), and release 1.0 is commit
+``d1d6123``. The trial build ran the same flow before it, and its final
+database was made from the same routed database, since both eco stages kept
+it. Its sign-off figures agree with the release run's where both were read
+(insertion, skew, hold and setup slack). The layout, clock, port and scan
+figures come from ``make integration-figures`` on the final database of the
+trial build, which writes a layout report and a timing report for each corner
+into ``build/oxt_ntt/reports`` (``integration_layout.txt``,
+``integration_ss.txt``, ``integration_tt.txt`` and ``integration_ff.txt``).
+Each table below says which report it is read from.
 
 Block
 -----
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 24 76
 
    * - Item
      - Value
    * - Die
-     - 246.24 x 164.16 um, long edge south (1.5:1)
+     - 246.24 x 164.16 um (1.5:1), fixed at RTL freeze
    * - Core
      - 241.92 x 159.84 um, 2.16 um inside the die on every side
    * - Metal
-     - M1 to M7 only; supply straps on M6 and M7, supply pins on M7
+     - M1 to M7. The abstract obstructs every one of these layers over the
+       whole die, so the top routes nothing across a unit.
    * - Macros
-     - 14 ``fakeram_256x64``, none on the die edge
-   * - Standard cells
-     - ASAP7 7.5-track LVT, with SLVT allowed on at most 28% of cells
-
-The die size was set at the first synthesis from 46% starting utilization
-(cells, taps and macros over the core) and is fixed from RTL freeze on. The
-floorplan section of the specification shows where each group sits.
+     - 14 ``fakeram_256x64`` of 16.72 x 42.0 um: eight tile SRAMs in a band
+       15.12 um above the south core edge, six twiddle SRAMs against the north
+       core edge
+   * - Cells
+     - ASAP7 7.5-track, all LVT. 69,580 standard cells, 7,114 taps and end
+       cells and 643,515 fillers in the trial build (layout report).
+   * - Supplies
+     - ``VDD`` and ``VSS``, pins on M7 at the north and south edges only
 
 Pins
 ----
 
-Data ports sit on the south edge, facing the scratchpad. Lane l's 28-bit slices
-of ``in_data`` and ``out_data`` lie under lane l's pair of tile SRAMs, lane 0 to
-the west, and ``clk`` sits at the middle of the edge between the two handshakes.
-Command, ring, reset and scan ports sit on the west edge, toward the cluster
-sequencer. The north and east edges abut other units and carry no pins, so the
-ring runs from a unit's west edge back to the sequencer side, and the top routes
-``ring_out_*`` of one unit to ``ring_in_*`` of the next.
-
-Clocks and timing
------------------
-
-``clk`` is 1.0 GHz and ``ring_clk`` 100 MHz, asynchronous to each other. The top
-balances the scratchpad and every unit to one insertion delay, so the block keeps
-its own insertion at most 350 ps at every flop and SRAM clock pin, with at most
-80 ps of skew. The port budgets below count from the mean clock arrival at the
-block's registers and hold at SS 0.63 V 100 C with 5% OCV. Every input is timed
-with a ``BUFx4_ASAP7_75t_R`` driver and every output with a 10 fF load.
+Every signal pin is a stub at the die edge on a track of its layer: M5 pins of
+0.024 x 0.24 um on the south edge and M4 pins of 0.24 x 0.024 um on the west
+edge. The north and east edges carry no signal pins. The positions below are
+pin centres measured from the south-west corner of the die, from the layout
+report of the trial build. Within a row the pins run in the order listed, west
+to east on the south edge and south to north on the west edge, bit 0 first. In
+each lane ``in_data`` and ``out_data`` alternate bit by bit, starting with
+``in_data``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 9 8 57 26
+
+   * - Edge
+     - Layer
+     - Ports
+     - Centres (um)
+   * - south
+     - M5
+     - ``in_data[27:0]``, ``out_data[27:0]`` (lane 0)
+     - x 10.092 to 54.732
+   * - south
+     - M5
+     - ``in_data[55:28]``, ``out_data[55:28]`` (lane 1)
+     - x 70.572 to 115.212
+   * - south
+     - M5
+     - ``in_valid``, ``in_ready``, ``in_tile[4:0]``
+     - x 117.468 to 121.740
+   * - south
+     - M5
+     - ``clk``
+     - x 123.132
+   * - south
+     - M5
+     - ``out_valid``, ``out_ready``, ``out_tile[4:0]``
+     - x 124.476 to 128.748
+   * - south
+     - M5
+     - ``in_data[83:56]``, ``out_data[83:56]`` (lane 2)
+     - x 131.052 to 175.692
+   * - south
+     - M5
+     - ``in_data[111:84]``, ``out_data[111:84]`` (lane 3)
+     - x 191.532 to 236.172
+   * - west
+     - M4
+     - ``cmd_valid``, ``cmd_data[63:0]``, ``cmd_ready``, ``cmd_done``,
+       ``cmd_error``
+     - y 60.636 to 96.972
+   * - west
+     - M4
+     - ``ring_in_valid``, ``ring_in_data[7:0]``, ``ring_in_ready``
+     - y 97.500 to 102.396
+   * - west
+     - M4
+     - ``ring_clk``
+     - y 102.924
+   * - west
+     - M4
+     - ``ring_out_valid``, ``ring_out_data[7:0]``, ``ring_out_ready``
+     - y 103.452 to 108.348
+   * - west
+     - M4
+     - ``rst_n``, ``ring_rst_n``
+     - y 108.876 and 109.452
+   * - west
+     - M4
+     - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - y 109.980 to 118.668
+
+Residue l of a beat (bits 28l to 28l + 27) lies under lane l's pair of tile
+SRAMs, and the west pins lie between the tile band and the twiddle band. Both
+ring directions leave on the west edge, and the top routes ``ring_out_*`` of
+one unit to ``ring_in_*`` of the next.
+
+Supply
+~~~~~~
+
+The block's grid has M1 and M2 rails, M5 straps over every row and macro, M6
+straps every 5.4 um and M7 straps every 2.7 um, and it is fed only through the
+M7 straps' ends. The M7 straps run north to south over the whole height of the
+die, 0.544 um wide, and the two nets alternate every 1.35 um (layout report of
+the trial build):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 18 40
+
+   * - Net
+     - Strap centres (um)
+     - Straps
+     - Pins
+   * - ``VSS``
+     - x = 3.51 + 2.70 k, k = 0 to 89
+     - 90
+     - 0.544 x 0.032 um at each end, 90 on the north and 90 on the south edge
+   * - ``VDD``
+     - x = 4.86 + 2.70 k, k = 0 to 88
+     - 89
+     - 0.544 x 0.032 um at each end, 89 on the north and 89 on the south edge
+
+The top's M7 grid joins these pins from the north, the south or both. The drop
+figures below were analysed with every pin on both edges fed, so a top that
+feeds one edge only must analyse the block again.
+
+The strap pitch does not divide the die width (246.24 um is 91.2 pitches).
+Units placed side by side at the die width therefore have their straps shifted
+by 0.54 um from one unit to the next. A top grid on one 2.7 um pitch meets the
+pins of every unit only if the units' x positions differ by multiples of
+2.7 um, for example with a step of 248.40 um.
+
+Clock
+-----
+
+``clk`` enters at x 123.132 um on the south edge, where the root buffer of the
+block's tree stands next to the pin. The tree is built of ``BUFx12f`` and
+``BUFx16f`` LVT buffers, with an ``ICGx8DC`` at each SRAM clock pin and one
+clock gate for each butterfly, the twiddle pipeline, the lane networks and the
+port registers. The tree stage splits the widest of these gates, and the
+trial build has 85 clock gates in all. The tree was built to an insertion of
+at most 350 ps and a skew of at most 80 ps at every flop and SRAM clock pin.
+The trial build meets both at every corner. At SS its clock pins lie between
+279.8 and 339.1 ps, a skew of 59.3 ps.
+
+The top balances its own registers and the scratchpad's to the block's
+insertion. The insertion below is the late arrival at each clock pin, with
+the SDC's 5% derate, less the arrival at the ``clk`` port. It is read from the
+insertion table of each corner's timing report of the trial build. The flow
+extracts parasitics for SS and FF only, and TT is timed on the same
+parasitics as SS, since the kit has one set of extraction rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 18 10 14 16 16
+
+   * - Corner
+     - Clock
+     - Sinks
+     - Pins
+     - Mean (ps)
+     - Earliest (ps)
+     - Latest (ps)
+   * - SS
+     - ``clk``
+     - registers
+     - 4,757
+     - 309.5
+     - 279.8
+     - 339.1
+   * - SS
+     - ``clk``
+     - SRAMs
+     - 14
+     - 303.3
+     - 288.1
+     - 324.9
+   * - SS
+     - ``ring_clk``
+     - registers
+     - 110
+     - 94.3
+     - 91.3
+     - 97.9
+   * - TT
+     - ``clk``
+     - registers
+     - 4,757
+     - 237.6
+     - 211.6
+     - 263.9
+   * - TT
+     - ``clk``
+     - SRAMs
+     - 14
+     - 230.9
+     - 220.5
+     - 245.8
+   * - TT
+     - ``ring_clk``
+     - registers
+     - 110
+     - 69.7
+     - 66.6
+     - 73.3
+   * - FF
+     - ``clk``
+     - registers
+     - 4,757
+     - 198.5
+     - 175.3
+     - 222.6
+   * - FF
+     - ``clk``
+     - SRAMs
+     - 14
+     - 191.7
+     - 183.3
+     - 203.2
+   * - FF
+     - ``ring_clk``
+     - registers
+     - 110
+     - 57.3
+     - 54.0
+     - 60.9
+
+The port budgets count from the block's mean register arrival at each corner.
+Each register's arrival is taken midway between early and late, and the mean
+leaves out the SRAMs. The top's own registers at each interface should see
+their edge at that time. It is read from the reference rows of the same
+reports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Corner
+     - ``clk`` mean arrival (ps)
+     - ``ring_clk`` mean arrival (ps)
+   * - SS
+     - 283.9
+     - 86.4
+   * - TT
+     - 218.4
+     - 64.0
+   * - FF
+     - 182.8
+     - 52.7
+
+``clk`` is timed with a ``BUFx4_ASAP7_75t_R`` driving the port, like every
+input, so the top must drive the pin at least that strongly for these
+figures to hold. ``ring_clk`` enters on the west edge at y 102.924 um. It runs
+at 100 MHz, asynchronous to ``clk``, and clocks only the ring slice and its
+payload register. Its insertion matters for the ring path from one unit to the
+next, which the top balances like any other.
+
+Port timing
+-----------
+
+Every input passes a port buffer straight into a register, and every output
+comes from a register through a port buffer. The block was closed to the
+budgets below, in the functional mode with ``scan_en`` at 0. Each budget
+counts from the clock edge at the block's register nearest the mean register
+arrival (see `Clock`_), so the budgets move with the tree rather than starting
+at the port. An input delay is the time after that edge at which the top's
+data reaches the pin. An output delay is the time that the top needs after the
+pin, up to its capturing register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 21 21
 
    * - Ports
      - Clock
-     - Input delay
-     - Output delay
-   * - ``in_*``, ``out_*``
+     - Input delay, max and min (ps)
+     - Output delay, max and min (ps)
+   * - ``in_valid``, ``in_data``, ``out_ready``
      - ``clk``
-     - 450 ps
-     - 450 ps
-   * - ``cmd_*``
+     - 450 and 0
+     -
+   * - ``in_ready``, ``in_tile``, ``out_valid``, ``out_data``, ``out_tile``
      - ``clk``
-     - 400 ps
-     - 500 ps
-   * - ``ring_*``
+     -
+     - 450 and 0
+   * - ``cmd_valid``, ``cmd_data``
+     - ``clk``
+     - 400 and 0
+     -
+   * - ``cmd_ready``, ``cmd_done``, ``cmd_error``
+     - ``clk``
+     -
+     - 500 and 0
+   * - ``scan_en``, ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 400 and 0
+     - 500 and 0
+   * - ``scan_en``, ``scan_in[7]``, ``scan_out[7]``
      - ``ring_clk``
-     - 4 ns
-     - 4 ns
-   * - every port, scan shift
-     - both at 10 ns
-     - 4 ns
-     - 4 ns
+     - 400 and 0
+     - 500 and 0
+   * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_ready``
+     - ``ring_clk``
+     - 4,000 and 0
+     -
+   * - ``ring_out_valid``, ``ring_out_data``, ``ring_in_ready``
+     - ``ring_clk``
+     -
+     - 4,000 and 0
 
-Every data, command and ring input goes straight into a register and every such
-output comes straight from one, so the budgets leave the top most of the cycle.
-``rst_n`` and ``ring_rst_n`` are asynchronous and are synchronized inside, each
-in its own domain. Hold them low for at least 8 cycles of their clock.
+Every check also carries 30 ps of setup and 10 ps of hold uncertainty, 5% OCV
+derates on cells and nets (10% on the SRAMs), a ``BUFx4_ASAP7_75t_R`` driving
+each input and 10 fF on each output. The flow closes setup at SS (0.63 V,
+100 C) and hold at SS and at FF (0.77 V, 0 C). ``rst_n`` and ``ring_rst_n`` are
+asynchronous. Their wires inside the block are bounded to 1,000 ps and have no
+hold check, so the top needs no timing relation between a reset and either
+clock. Paths between ``clk`` and ``ring_clk`` are bounded the same way,
+because the configuration crossing is synchronized inside.
 
-Scan
-----
+The top must therefore provide the following:
 
-Eight chains run from ``scan_in[k]`` to ``scan_out[k]`` with ``scan_en`` high and
-both clocks at 100 MHz. Chain 7 holds the ``ring_clk`` flops alone. The chains use
-QN-only scan flops, so some chains invert: the chain report of the flow lists the
-length and polarity of each.
+- a ``clk`` and a ``ring_clk`` balanced so that the top's and the
+  scratchpad's registers see their edge at the block's mean arrival (see
+  `Clock`_),
+- data at every input no later than its input delay after that edge, and
+  never changing before the edge,
+- at each output, a path from the pin to the top's capturing register that
+  fits in the output delay, with a hold requirement at that register of at
+  most zero counted from the same edge,
+- ``scan_en`` held at 0 whenever the unit is in functional mode.
+
+The slack left at each interface is read from the port table of each corner's
+timing report. A setup slack is room beyond the budget. An input's hold
+slack is how far before the edge the top's data may change, and an output's
+hold slack is how far the top's hold requirement may exceed zero. A negative
+hold slack at an input is a minimum delay that the top must add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Interface
+     - Setup at SS (ps)
+     - Hold at SS (ps)
+     - Hold at TT (ps)
+     - Hold at FF (ps)
+   * - ingress in (``in_valid``, ``in_data``)
+     - 278.3
+     - 6.9
+     - 1.0
+     - -5.6
+   * - ingress out (``in_ready``, ``in_tile``)
+     - 221.6
+     - 234.4
+     - 159.7
+     - 113.1
+   * - egress out (``out_valid``, ``out_data``, ``out_tile``)
+     - 231.6
+     - 82.1
+     - 55.4
+     - 38.9
+   * - egress in (``out_ready``)
+     - 12.3
+     - 14.1
+     - 3.5
+     - -3.7
+   * - command in
+     - 183.0
+     - 24.6
+     - 10.6
+     - 0.9
+   * - command out
+     - 305.3
+     - 111.3
+     - 73.9
+     - 53.2
+   * - ring in (``ring_in_valid``, ``ring_in_data``)
+     - 5,595.6
+     - 45.2
+     - 26.3
+     - 14.8
+   * - ring in, ready out (``ring_in_ready``)
+     - 5,768.8
+     - 157.6
+     - 107.7
+     - 78.3
+   * - ring out (``ring_out_valid``, ``ring_out_data``)
+     - 5,795.4
+     - 113.5
+     - 77.3
+     - 56.1
+   * - ring out, ready in (``ring_out_ready``)
+     - 5,710.3
+     - 47.8
+     - 28.2
+     - 16.8
+   * - scan in (``scan_in``)
+     - 365.8
+     - 22.5
+     - 11.0
+     - 0.6
+   * - scan out (``scan_out``)
+     - 216.0
+     - 118.9
+     - 79.1
+     - 57.8
+
+Two inputs miss hold at FF in the trial build, by 5.6 ps on ``in_valid`` and
+``in_data`` and by 3.7 ps on ``out_ready``. Until the block is repaired, the
+top must keep those inputs stable for at least that long after the edge.
+``out_ready`` also has only 12.3 ps of setup slack at SS, because it reaches the
+enable of the egress slice's clock gate, so its 450 ps budget is a hard limit.
+
+The ring connects one unit to the next, so both ends of those paths follow
+these rules. With the two units' clocks balanced, such a path holds whenever
+both hold slacks are positive. Its wire may take up to the sender's output
+slack plus the receiver's input slack less 1,970 ps, which is the 10 ns period
+less both 4 ns budgets, with the 30 ps uncertainty that both slacks count
+added back once. With the slacks of the trial build at SS that leaves at least
+9,421 ps for the wire, far more than any route between neighbours needs.
 
 Power
 -----
 
-The M7 straps run north and south across the whole block and continue into the
-abutted units. The block is analysed with its rails fed only at the ends of the
-M7 straps on its edges, never inside, and its own static drop is held to 3% of
-the supply. The drop of the chip grid above it adds to that, so the chip budget
-must leave room for both. For the analysis each SRAM draws 2.5 mW at 1 GHz.
+The block draws 77.2 mW at TT on the testbench's workload run, a table load
+followed by a column pass and a row pass of four tiles each with the largest
+modulus (q = 268042241, g = 3). The figure is the sign-off command's power
+check on the final netlist of full-3, with activity from that run at 1.0 GHz
+and extracted parasitics. For 128 units this comes to about 9.9 W on the same
+workload. The sign-off command adds the planned 2.5 mW to each SRAM on top of
+the typical view's own figure (see `Estimates`_).
+
+The static drop at that power, with the rails fed only at the M7 pins on the
+north and south edges, was 2.33% of the supply on ``VDD`` and 2.19% on
+``VSS`` in full-3. Against a rail budget of 3% from the chip's supply to the
+cells, this leaves 0.67% on ``VDD`` and 0.81% on ``VSS`` for the chip's grid
+up to the unit's pins, or 4.7 mV and 5.7 mV at the TT supply of 0.70 V.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - full-3 (sign-off)
+     - Release run (sign-off)
+     - Trial build (final stage)
+   * - Power
+     - 77.2 mW, TT, workload
+     - 77.7 mW, TT, workload
+     - 69.4 mW, SS, flat 25%
+   * - Static drop on ``VDD``
+     - 2.33%
+     - 2.33% (16.3 mV)
+     - 3.60%
+   * - Static drop on ``VSS``
+     - 2.19%
+     - 2.17% (15.2 mV)
+     - 3.28%
+   * - Left for the chip's grid, ``VDD`` and ``VSS``
+     - 0.67% and 0.81%
+     - 0.67% and 0.83%
+     - none
+
+The final stage of the flow makes its own estimate at SS (0.63 V), with every
+net toggling in a quarter of the cycles and 2.5 mW per SRAM. It uses a flat
+rate because activity propagated through the multiplier trees runs away, so it
+checks the grid, while the workload figure is the one to budget with. Note
+that on the trial build this estimate is over 3% on both rails, so the grid
+is budgeted with the sign-off figure of the release run.
+
+Scan
+----
+
+Every flop is an ``SDFHx1`` scan flop, and eight chains run from ``scan_in[k]``
+to ``scan_out[k]``. Chains 0 to 6 hold the ``clk`` flops, split by height into
+seven strips of equal count with chain 0 the southernmost. Each strip is
+stitched as a serpentine over four bands, west to east and back, so every chain
+starts and ends near the west edge, where its ports are. Chain 7 holds the
+``ring_clk`` flops alone, so no chain crosses between the clocks, and no chain
+ends on the first stage of a synchronizer. ``SDFHx1`` has only a ``QN``
+output, so every flop inverts, and a chain with an odd number of flops inverts
+from its input to its output. The lengths are read from the chain table of the
+trial build's layout report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 16 14 14 18
+
+   * - Chain
+     - Ports
+     - Clock
+     - Flops
+     - Inverts
+     - Flops between (y, um)
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``clk``
+     - 679
+     - yes
+     - 2.70 to 12.96
+   * - 1
+     - ``scan_in[1]``, ``scan_out[1]``
+     - ``clk``
+     - 680
+     - no
+     - 12.42 to 35.91
+   * - 2
+     - ``scan_in[2]``, ``scan_out[2]``
+     - ``clk``
+     - 679
+     - yes
+     - 35.64 to 61.29
+   * - 3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - ``clk``
+     - 680
+     - no
+     - 60.21 to 78.57
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - ``clk``
+     - 679
+     - yes
+     - 78.03 to 95.58
+   * - 5
+     - ``scan_in[5]``, ``scan_out[5]``
+     - ``clk``
+     - 680
+     - no
+     - 95.04 to 110.70
+   * - 6
+     - ``scan_in[6]``, ``scan_out[6]``
+     - ``clk``
+     - 680
+     - no
+     - 110.16 to 151.20
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - ``ring_clk``
+     - 110
+     - no
+     - 81.27 to 103.14
+
+In shift mode ``scan_en`` is 1, both clocks run at 100 MHz, every clock gate
+passes the clock, and every port has budgets of 4,000 ps in and out with a
+minimum of 0 against its clock. The uncertainties and derates are those of
+the functional mode. Chain 7 shifts on ``ring_clk`` and the others on
+``clk``. In functional mode the scan ports carry no data but keep the command
+ports' budgets (400 ps in, 500 ps out), and ``scan_en`` must be 0. The scan
+shift test passes on all eight chains of the full-3 final netlist.
+
+In shift mode the timer carries only the falling edge of the clock through
+the kit's clock gates, whose test enable is then 1. The registers behind a
+gate therefore have no rising clock arrival in that mode, and their shift
+paths are not timed (4,405 of the 4,771 ``clk`` register and SRAM clock pins
+in the trial build's final database). The scan paths are the same in both
+modes, and the functional mode times them with the same tree, the same hold
+check and a tenth of the shift period, so the functional figures above bound
+the shift mode for the scan ports.
+
+Resets
+------
+
+Each clock domain has its own active-low reset. Both are asynchronous at the
+pins and are synchronized inside in their own domain, on assertion and on
+release, through three flops. The registers have synchronous resets or none,
+and every clock gate is held open during reset, so the clock must run while the
+reset is low and the minimum length counts cycles of that clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 64
+
+   * - Reset
+     - Minimum low time
+     - What it clears
+   * - ``rst_n``
+     - 8 ``clk`` cycles
+     - The command queue and engine, both data ports, the pipelines, the
+       pending and active configurations, the table valid flag and the core
+       side of the configuration crossing. SRAM contents are kept but are never
+       used again without a new load and new ingress data.
+   * - ``ring_rst_n``
+     - 8 ``ring_clk`` cycles
+     - The ring slice, the frame position and the ring side of the crossing.
+       The payload of the last complete frame is kept.
+
+A reset of one domain alone leaves the other running. After a core reset
+alone the configuration is invalid, so every command is refused until the next
+update arrives, and a frame that was already waiting to cross is taken as that
+update. A ring reset alone drops the frame in progress and the bytes in the
+ring slice and takes the next byte as a header. It never makes a new
+configuration, and an update that the core has already taken stays taken.
+When both domains are reset together, an update that was crossing may be taken
+or lost, so the configuration must be sent again.
+
+During a reset ``in_ready``, ``cmd_ready`` and ``ring_in_ready`` are low, so no
+transfer is accepted, and ``out_valid``, ``cmd_done`` and ``ring_out_valid``
+are low. A reset ends every command without a ``cmd_done``.
+
+Estimates
+---------
+
+``fakeram_256x64`` has only a typical view. Every figure that depends on the
+macro's timing or power is therefore an estimate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - Basis
+   * - SRAM-path slack at SS and FF
+     - The typical view is read at both corners, with a 10% derate on the
+       macro (0.90 early, 1.10 late) in place of the 5% on cells. The trial
+       build's figures are in the SRAM rows of each timing report: 165.7 ps of
+       setup at SS into the SRAM inputs and -7.6 ps of hold at FF on
+       ``u_tilebuf.u_lane1_b`` (data input 43), the block's worst hold path.
+   * - Macro power
+     - The planned 2.5 mW per macro at 1.0 GHz, added by the sign-off power
+       check to what the typical view gives
+   * - Static drop
+     - Computed at that power, so it carries the same estimate for the 14
+       macros
 
 Hand-off views
 --------------
 
-The hand-off is the GDS, the routed netlist, the SPEF, a Liberty timing model
-for each corner (each written in a session with only that corner loaded, from an
-SDC without a driving cell), an abstract LEF, and the SDC of each mode, all
-built by ``make`` from the committed files and none of them committed. The
-seven-layer technology LEF comes from the stack script, which derives it from
-the installed kit by removing M8, M9 and their vias. ``make views`` writes them
-into ``build/oxt_ntt/views`` from the final database:
+``make views`` builds the hand-off set from the final database into
+``build/oxt_ntt/views``. None of it is committed except the abstract and the
+two Liberty models, which are also kept in ``views/`` and which the sign-off
+command compares with a fresh build.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 66
+   :widths: 30 70
 
    * - File
      - Content
-   * - ``6_final.gds`` (in ``build/oxt_ntt``)
+   * - ``6_final.gds``
      - Layout on M1 to M7, with the SRAMs as empty cells to be replaced by
        their own layout at the chip level
    * - ``6_final.v``
      - Routed netlist without taps and fillers
+   * - ``6_final_physical.v``
+     - Routed netlist with taps, fillers and supply connections
    * - ``6_final_ss.spef``, ``6_final_ff.spef``
-     - Parasitics, one file per corner from the kit's single set of rules
+     - Parasitics for each corner, extracted with the kit's one set of rules
    * - ``oxt_ntt_func.sdc``, ``oxt_ntt_shift.sdc``
      - Constraints of each mode as the timer holds them
    * - ``oxt_ntt.lef``
-     - Abstract with the pins and the obstructions of each layer
+     - Abstract with the pins, and obstructions over the whole die on every
+       layer from M1 to M7
    * - ``oxt_ntt_ss.lib``, ``oxt_ntt_ff.lib``
      - Timing models, each written with only its corner loaded
+   * - ``asap7_tech_7m.lef``, ``make_stack.log``
+     - The seven-layer technology LEF, derived from the installed kit by the
+       stack script, which removes M8, M9 and their vias, and that script's log
 
-The block is not signed off, so these views carry its open misses, which are
-listed in the README.
+The Liberty models are written from the SDC without its driving cell and with
+no source latency, because the top's driver and tree belong to the top. Their
+checks carry no clock uncertainty, so the top adds its own. The model writer
+leaves out the SDC's derates, so every check and clock-tree arc is moved to
+the block's derated figure, and every clock-to-output table is filled with the
+block's derated arrivals at the table's own loads.
+
+Four checks compare the views with the block, and ``make signoff`` runs them
+all. The sign-off configuration plants a fault for each of them. The results
+below are those of the views built from the trial build's final database, and
+the abstract and Liberty models built there are identical to the copies kept in
+``views/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 50 26
+
+   * - Check
+     - What it compares
+     - Trial build
+   * - ``check_abstract``
+     - The abstract against the final DEF: the size equals the die, the same
+       pins, signal pins only on the south and west edges and on their layer's
+       tracks, supply pins on M7 only, obstructions covering the whole die on
+       M1 to M7 and nothing above M7
+     - pass: 239 south and 108 west signal pins on track, 178 ``VDD`` and
+       180 ``VSS`` shapes on M7, obstructions over 100% of the die on each
+       layer
+   * - ``check_timing_model``
+     - Each Liberty model against the block's own timing at its corner, on the
+       first, middle and last bit of ``in_data``, ``cmd_data``,
+       ``ring_in_data``, ``scan_in``, ``out_data`` and ``ring_out_data``, and on
+       ``in_ready``, ``cmd_ready`` and ``cmd_done``
+     - pass: clock to output within +2.28 ps at SS and +0.85 ps at FF
+       (``ring_out_data[7]``), setup and hold within 0.01 ps
+   * - ``check_views_annotation``
+     - The netlist with each corner's SPEF: every net annotated, none in part,
+       and no warning from the SPEF reader
+     - pass at SS and FF: 70,347 nets, none unannotated, 443 open outputs
+       aside
+   * - ``check_handoff_gds``
+     - No shape on V7, M8, V8 or M9 in the hand-off GDS
+     - pass, highest metal M7
+
+The timing model check states its tolerances as follows:
+
+    Tolerance 1 ps on setup and hold, which the model holds as scalars from
+    the same timer and the same paths, and 3 ps on clock to output, read at
+    the SDC's 10 fF by linear interpolation between the table's 5.76 and
+    11.52 fF points, where the delay curve bends by up to about 2.3 ps at SS.
+    A hold requirement below the block's fails at any size.
+
+A model's hold requirement within 0.01 ps below the block's is taken as
+rounding.
+
+The block is not signed off. The views carry its open misses, which are listed
+in the README (Oxtongue-NTT, section Status).

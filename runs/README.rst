@@ -8,6 +8,11 @@ router's total on M2 to M7. Area is the standard-cell area without taps and
 macros. ``signoff.csv`` holds the figures of the last whole sign-off run,
 written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``).
 
+The SRAM macro has only a typical view, which is read at SS and FF with a 10%
+cell derate, and its power is the planned 2.5 mW a macro. Slack on SRAM paths
+at SS and FF, the macro power and the IR figures in these records are
+therefore estimates.
+
 .. list-table::
    :header-rows: 1
    :widths: 16 12 9 9 9 9 8 10 18
@@ -84,3 +89,12 @@ written by ``signoff run --record`` (``make signoff SIGNOFF_ARGS=--record``).
      - 0
      - 8,549
      - ``fourth_full_pass.rst``
+   * - release
+     - routed, GDS, sign-off
+     - +3.9
+     - 0
+     - -7.6
+     - 0
+     - 0
+     - 8,428
+     - ``release_1_0.rst``, ``closure.rst``
