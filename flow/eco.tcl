@@ -188,8 +188,8 @@ if {[needs_repair]} {
     puts "eco: $changed cells changed ($new_cells new, $resized_cells resized, $moved_cells moved,\
         $removed_cells removed, $rewired_cells rewired), [dict size $touched] nets touched"
 
-    # Only the touched nets lose their wires. The rest keep wires and guides,
-    # and the detailed router leaves nets with wires alone in its first passes.
+    # Only the touched nets lose their wires and get new guides. The rest keep
+    # both.
     if {$changed} {
         set block [ord::get_db_block]
         foreach name [dict keys $touched] {

@@ -89,6 +89,15 @@ therefore estimates.
      - 0
      - 8,549
      - ``fourth_full_pass.rst``
+   * - trial
+     - routed, eco trials
+     - +3.9
+     - 0
+     - -7.6
+     - 0
+     - 0
+     - 8,428
+     - ``closure.rst``
    * - release
      - routed, GDS, sign-off
      - +3.9

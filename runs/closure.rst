@@ -27,9 +27,34 @@ with the builder's delay padding taken out (327.1 ps in the tree stage's
 estimate). A late gate can hang from any net above it or from an ungated tree
 net driven within 30 um, which saves the trip through the die's centre for
 gates near the clock pin, and a move that ends no nearer its target is taken
-back. Smaller spans were tried at the tree stage and not kept: 35 um gave 97
-copies and a latest branch of 348.3 ps in the estimate, against 339.5 ps at
-50 um.
+back. The variants below were judged at the tree stage, on the trial build's
+placed database, by the tree stage's own estimate of each branch's register
+arrivals at SS.
+
+.. list-table:: Tree-stage estimate, ``4_cts_branches.txt``
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Variant
+     - Earliest register
+     - Latest register
+   * - 50 um span, hanging only from nets above the gate, no moves taken
+       back
+     - 308.2 ps
+     - 347.8 ps
+   * - 35 um span (97 copies), nearby nets, no moves taken back
+     - 289.7 ps
+     - 348.3 ps
+   * - 50 um span, nearby nets, 8 ps tolerance
+     - 306.6 ps
+     - 339.5 ps
+   * - 50 um span, nearby nets, 12 ps tolerance (kept)
+     - 309.5 ps
+     - 339.5 ps
+
+The kept variant's latest register reads 339.5 ps in the estimate and 339.1
+ps routed and extracted. A tighter tolerance left the latest branch where it
+was and more branches early, so 12 ps was kept.
 
 .. list-table:: ``check_clock_tree``, ``clk``, routed and extracted
    :header-rows: 1
