@@ -138,6 +138,7 @@ set best_slews $slews_before
 set untouched ""
 set rounds 0
 set max_rounds 3
+set repair_stops {}
 set extracted 5_route
 set block [ord::get_db_block]
 while {$rounds < $max_rounds && [needs_repair]} {
@@ -145,11 +146,9 @@ while {$rounds < $max_rounds && [needs_repair]} {
     set cells_before [cell_states]
 
     # repair
-    # The repair estimates the nets that it changes from placement and keeps
-    # the extracted parasitics of the rest. With the incremental global router
-    # following it, it stopped with RSZ-0074 on new and local nets whose
-    # global routes did not reach every pin, and without a global route in
-    # the session its pin swaps crashed in the router's net callback.
+    # The repair keeps the extracted parasitics of the nets it leaves alone.
+    # Without a global route in the session its pin swaps crashed in the
+    # router's net callback, so the design is routed globally first.
     set_global_routing_layer_adjustment $signal_layers 0.25
     global_route -allow_congestion
     estimate_parasitics -placement
@@ -157,9 +156,22 @@ while {$rounds < $max_rounds && [needs_repair]} {
         read_spef -corner $corner $build/${extracted}_$corner.spef
     }
     repair_design -slew_margin 5 -cap_margin 5
+
     # Setup at SS is repaired to 10 ps, so that the hold buffers and the
     # new routing leave it positive.
-    repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+    # On a routed design repair_timing takes each net's shape from its global
+    # route, and where that route misses a pin of a local net it stops with
+    # RSZ-0074. The changes made up to the stop stand, and the repair goes on
+    # with sizing alone. A stop is written to the stage's report.
+    if {[catch {repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose} message]} {
+        puts "eco: setup repair stopped, $message"
+        lappend repair_stops "round $rounds: $message"
+        if {[catch {repair_timing -setup -setup_margin 10 -repair_tns 100 \
+                -skip_buffering -skip_gate_cloning -skip_pin_swap -verbose} message]} {
+            puts "eco: sizing repair stopped, $message"
+            lappend repair_stops "round $rounds, sizing: $message"
+        }
+    }
     repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -verbose
 
     # Only new and resized cells move in legalization.
@@ -371,6 +383,9 @@ if {$rounds} {
 if {$route_rounds} {
     puts $handle "nets rerouted       [dict size $touched] ($rerouted touched by the repair, in $route_rounds routes)"
     puts $handle "router DRC markers  $markers"
+}
+foreach stop $repair_stops {
+    puts $handle "repair stopped      $stop"
 }
 if {$route_failure ne ""} {
     puts $handle "route failed        $route_failure"
