@@ -398,6 +398,36 @@ proc branch_target {pins target} {
     return $target
 }
 
+# Routing brings the SRAM clock pins 6 to 27 ps earlier than the placement
+# estimate, and the latest registers about 1 ps later, so the skew over every
+# flop and SRAM pin is set by the earliest SRAM. An SRAM pin more than
+# max_lead ahead of the latest register gets a delay buffer at its gate.
+proc limit_sram_lead {clock max_lead delay_cell} {
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set latest 0.0
+        set srams {}
+        dict for {handle pins} [clock_branches $clock] {
+            set last [lindex [arrival_span $pins] 1]
+            if {[branch_target $pins 0.0] < 0.0} {
+                lappend srams $handle $last
+            } else {
+                set latest [expr {max($latest, $last)}]
+            }
+        }
+        set delayed 0
+        foreach {handle last} $srams {
+            if {$latest - $last > $max_lead} {
+                puts [format "limit_sram_lead: %s %.1f ps ahead of the latest register at %.1f ps" \
+                    [pin_name $handle] [expr {$latest - $last}] $latest]
+                delay_branch $handle $delay_cell
+                incr delayed
+            }
+        }
+        estimate_parasitics -placement
+        if {!$delayed} break
+    }
+}
+
 # The delay that the tree builder's balancing buffers add above a pin
 proc padding_above {iterm} {
     set padding 0.0
@@ -482,6 +512,7 @@ proc balance_clock {clock tolerance delay_cell step report} {
     }
     remove_unloaded_tree
     estimate_parasitics -placement
+    limit_sram_lead $clock $::sram_max_lead $delay_cell
 
     set lines [list [format "%s: target %.1f ps, %d delay buffers added" $clock $target $::clock_delays]]
     dict for {handle pins} [clock_branches $clock] {
@@ -525,13 +556,15 @@ detailed_placement
 estimate_parasitics -placement
 
 # branch balancing
-# SRAM inputs have 165 ps or more of setup slack at SS, so the limit on the
-# lead is the skew over every flop and SRAM pin (80 ps). With 50 ps the
-# routed SRAM pins came 42 ps ahead of the registers' mean and the skew
-# reached 82.5 ps. With 35 ps the skew met its limit, but setup missed by
-# 13.7 ps on a butterfly multiplier path after routing, and the eco repair
-# stopped there with RSZ-0074, so 50 ps stands for now.
+# Paths into and out of the SRAMs have 146 ps or more of setup slack at SS,
+# so the limit on the lead is the skew over every flop and SRAM pin (80 ps).
+# The branches are balanced with a lead of 50 ps, which left the SRAM pins
+# 41 to 65 ps ahead of the latest register in the estimate and gave 82.2 ps
+# of skew after routing. The bound of 40 ps then takes the earliest SRAM
+# pins back. One delay buffer adds 31 to 35 ps there, so every SRAM pin
+# ends 9 to 31 ps ahead, and the routed skew was 47.5 ps.
 set sram_lead 50.0
+set sram_max_lead 40.0
 balance_clock clk 12 BUFx2_ASAP7_75t_L 20 $build/reports/4_cts_branches.txt
 detailed_placement
 

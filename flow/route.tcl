@@ -49,6 +49,20 @@ check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
 
+# Legalizing the hold buffers with the setup repair's cells took setup at SS
+# from -7.3 to -29.9 ps in a release 1.1 build, so setup is repaired once
+# more on the legal placement. A stop with RSZ-0074 (a global route that
+# misses a pin) keeps the changes made up to it.
+if {[catch {repair_timing -setup -repair_tns 100 -verbose} message]} {
+    puts "route: second setup repair stopped, $message"
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+
 set_case_analysis 0 [get_ports scan_en]
 report_corners $build/reports/5_1_global_route_slack.txt $corners
 report_timing $build/reports/5_1_global_route_timing.txt
