@@ -262,8 +262,10 @@ Cases from the release 1.0 reading
 ----------------------------------
 
 Release 1.0 was rebuilt from an empty build folder and read again for cases
-that fail now. The figures are in ``runs/clock_tree_1_1.rst``,
-``runs/hold_repair_1_1.rst`` and ``runs/release_1_1.rst``.
+that fail now. R1-9 and R1-10 come from the first release 1.1 run and the
+builds after it. The figures are in ``runs/clock_tree_1_1.rst``,
+``runs/hold_repair_1_1.rst``, ``runs/skew_1_1.rst`` and
+``runs/release_1_1.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -304,11 +306,11 @@ that fail now. The figures are in ``runs/clock_tree_1_1.rst``,
      - SRAM clock pins were balanced with the registers, so SRAM data inputs
        were the worst hold paths at FF, with 115 hold buffers on them.
      - moderate
-     - The SRAM branches are balanced 50 ps ahead of the registers. SRAM
-       inputs keep 165 ps or more of setup slack, and SRAM input hold buffers
-       fell from 109 to 8 at the tree stage. Still open: the skew over flops
-       and SRAM pins is 82.5 ps against 80 ps in the trial build. A 35 ps
-       lead met it, but setup then missed after routing.
+     - The SRAM branches are balanced 50 ps ahead of the registers, and then
+       no SRAM pin may lead the latest register by more than 40 ps (R1-9).
+       SRAM paths keep 146 ps or more of setup slack. SRAM input hold
+       buffers are 119 after global route, against 115 in release 1.0, since
+       the bound takes most of the lead back.
      - ``check_clock_tree`` by sink class; hold buffer report by class
    * - R1-4
      - The eco stage's incremental route left 795 markers, so no repair could
@@ -321,16 +323,17 @@ that fail now. The figures are in ``runs/clock_tree_1_1.rst``,
      - Extraction runs in a session of its own, and so does every detailed
        route, with the clock spacing rule off and the router's default
        iterations. Up to three rounds run. The stage landed the release 1.0
-       repair with 0 markers and the trial build's in two rounds. Still
-       open: on another build its repair stopped with RSZ-0074.
+       repair with 0 markers and the trial build's in two rounds. Where the
+       setup repair stops with RSZ-0074, its changes stand and a repair by
+       sizing alone follows (R1-10).
      - ``runs/hold_repair_1_1.rst``; the eco stage's checks report
    * - R1-5
      - Setup at SS had 3.9 ps of margin, on a path between two twiddle
        multipliers that crosses two copies of a cloned gate.
      - moderate
-     - Still open. The 30 um gate groups moved the worst path into a
-       butterfly multiplier, launched late and captured early inside one
-       gate's tree, and the eco stage repairs it to a few ps only.
+     - The route stage repairs setup once more after the hold buffers are
+       legalized (R1-10), which left +11.7 ps at SS after extraction. Gates
+       were not regrouped by path.
      - the ``slack`` check; ``runs/release_1_1.rst``
    * - R1-6
      - The release 1.0 run needed two manual steps.
@@ -355,6 +358,27 @@ that fail now. The figures are in ``runs/clock_tree_1_1.rst``,
        and in scan shift, and fails on both mutants. The integration figures
        read insertion from ``check_clock_tree``'s log.
      - ``make clock-gating`` in CI
+   * - R1-9
+     - The first release 1.1 run missed the skew limit over flops and SRAM
+       pins at SS (82.2 ps against 80 ps). Routing brings the SRAM pins 6 to
+       27 ps earlier than the tree stage's estimate and the latest register
+       only about 1 ps later, and the balancing left the SRAM pins up to
+       65 ps ahead of the latest register.
+     - serious
+     - After balancing, every SRAM pin more than 40 ps ahead of the latest
+       register gets a delay buffer at its gate. The routed skew was 47.5 ps.
+     - ``check_clock_tree`` at SS, TT and FF; ``runs/skew_1_1.rst``
+   * - R1-10
+     - The eco stage's setup repair stopped with RSZ-0074 on a 35 ps-lead
+       build, since on a routed design the resizer takes net shapes from
+       global routes that miss pins. With the SRAM bound, the route stage's
+       hold buffers took setup at global route from -7.3 to -29.9 ps once
+       legalized, under its -25 ps floor.
+     - serious
+     - The eco stage keeps the changes made before such a stop and repairs
+       again by sizing alone, and lists every stop in its report. The route
+       stage repairs setup once more after legalization (-2.0 ps).
+     - the eco stage's checks report; ``reports/5_1_global_route_slack.txt``
 
 Checks that held
 ----------------

@@ -12,19 +12,16 @@ interface document (Oxtongue-NTT interface), and the floorplan and the clock
 tree are explained in the specification (Oxtongue-NTT specification, sections
 Floorplan and Clocking).
 
-Every figure names the run that made it. The run full-3 is ``make signoff``
-from a clean checkout of commit ``dd5135e``. The release run is the flow of
-commit ``a151980`` from an empty build folder to GDS with ``make signoff`` at
-``7e41859`` (``runs/release_1_0.rst``), and release 1.0 is commit
-``d1d6123``. The trial build ran the same flow before it, and its final
-database was made from the same routed database, since both eco stages kept
-it. Its sign-off figures agree with the release run's where both were read
-(insertion, skew, hold and setup slack). The layout, clock, port and scan
-figures come from ``make integration-figures`` on the final database of the
-trial build, which writes a layout report and a timing report for each corner
-into ``build/oxt_ntt/reports`` (``integration_layout.txt``,
-``integration_ss.txt``, ``integration_tt.txt`` and ``integration_ff.txt``).
-Each table below says which report it is read from.
+Every figure below is read from one layout unless it names another run.
+The figures come from ``make integration-figures`` and the sign-off command on
+the final database of the release 1.1 run, ``make signoff`` at commit
+``aaca31a`` (``runs/release_1_1.rst``).
+
+``make integration-figures`` writes a layout report and a timing report for
+each corner into ``build/oxt_ntt/reports`` (``integration_layout.txt``,
+``integration_ss.txt``, ``integration_tt.txt`` and ``integration_ff.txt``),
+and takes the insertion from the log of ``check_clock_tree`` at SS, TT and FF
+on the same database. Each table below says which report it is read from.
 
 Block
 -----
@@ -47,8 +44,8 @@ Block
        15.12 um above the south core edge, six twiddle SRAMs against the north
        core edge
    * - Cells
-     - ASAP7 7.5-track, all LVT. 69,580 standard cells, 7,114 taps and end
-       cells and 643,515 fillers in the trial build (layout report).
+     - ASAP7 7.5-track, all LVT. 70,488 standard cells, 7,114 taps and end
+       cells and 638,404 fillers (layout report).
    * - Supplies
      - ``VDD`` and ``VSS``, pins on M7 at the north and south edges only
 
@@ -59,8 +56,8 @@ Every signal pin is a stub at the die edge on a track of its layer: M5 pins of
 0.024 x 0.24 um on the south edge and M4 pins of 0.24 x 0.024 um on the west
 edge. The north and east edges carry no signal pins. The positions below are
 pin centres measured from the south-west corner of the die, from the layout
-report of the trial build. Within a row the pins run in the order listed, west
-to east on the south edge and south to north on the west edge, bit 0 first. In
+report. Within a row the pins run in the order listed, west to east on the
+south edge and south to north on the west edge, bit 0 first. In
 each lane ``in_data`` and ``out_data`` alternate bit by bit, starting with
 ``in_data``.
 
@@ -137,8 +134,8 @@ Supply
 The block's grid has M1 and M2 rails, M5 straps over every row and macro, M6
 straps every 5.4 um and M7 straps every 2.7 um, and it is fed only through the
 M7 straps' ends. The M7 straps run north to south over the whole height of the
-die, 0.544 um wide, and the two nets alternate every 1.35 um (layout report of
-the trial build):
+die, 0.544 um wide, and the two nets alternate every 1.35 um (layout
+report):
 
 .. list-table::
    :header-rows: 1
@@ -175,17 +172,17 @@ block's tree stands next to the pin. The tree is built of ``BUFx12f`` and
 ``BUFx16f`` LVT buffers, with an ``ICGx8DC`` at each SRAM clock pin and one
 clock gate for each butterfly, the twiddle pipeline, the lane networks and the
 port registers. The tree stage splits the widest of these gates, and the
-trial build has 85 clock gates in all. The tree was built to an insertion of
-at most 350 ps and a skew of at most 80 ps at every flop and SRAM clock pin.
-The trial build meets both at every corner. At SS its clock pins lie between
-279.8 and 339.1 ps, a skew of 59.3 ps.
+final database has 165 clock gates in all. The tree was built to an insertion
+of at most 350 ps and a skew of at most 80 ps at every flop and SRAM clock
+pin, and ``check_clock_tree`` passes both at every corner. At SS the clock
+pins lie between 279.7 and 327.2 ps, a skew of 47.5 ps.
 
 The top balances its own registers and the scratchpad's to the block's
 insertion. The insertion below is the late arrival at each clock pin, with
 the SDC's 5% derate, less the arrival at the ``clk`` port. It is read from the
-insertion table of each corner's timing report of the trial build. The flow
-extracts parasitics for SS and FF only, and TT is timed on the same
-parasitics as SS, since the kit has one set of extraction rules.
+insertion table of each corner's timing report. The flow extracts parasitics
+for SS and FF only, and TT is timed on the same parasitics as SS, since the
+kit has one set of extraction rules.
 
 .. list-table::
    :header-rows: 1
@@ -202,64 +199,64 @@ parasitics as SS, since the kit has one set of extraction rules.
      - ``clk``
      - registers
      - 4,757
-     - 309.5
-     - 279.8
-     - 339.1
+     - 303.0
+     - 279.7
+     - 327.2
    * - SS
      - ``clk``
      - SRAMs
      - 14
-     - 303.3
-     - 288.1
-     - 324.9
+     - 294.9
+     - 284.9
+     - 304.7
    * - SS
      - ``ring_clk``
      - registers
      - 110
-     - 94.3
-     - 91.3
-     - 97.9
+     - 93.8
+     - 91.2
+     - 97.8
    * - TT
      - ``clk``
      - registers
      - 4,757
-     - 237.6
-     - 211.6
-     - 263.9
+     - 233.1
+     - 210.3
+     - 255.4
    * - TT
      - ``clk``
      - SRAMs
      - 14
-     - 230.9
-     - 220.5
-     - 245.8
+     - 224.4
+     - 219.4
+     - 232.3
    * - TT
      - ``ring_clk``
      - registers
      - 110
-     - 69.7
-     - 66.6
-     - 73.3
+     - 69.3
+     - 66.8
+     - 73.4
    * - FF
      - ``clk``
      - registers
      - 4,757
-     - 198.5
-     - 175.3
-     - 222.6
+     - 194.8
+     - 172.4
+     - 217.5
    * - FF
      - ``clk``
      - SRAMs
      - 14
-     - 191.7
-     - 183.3
-     - 203.2
+     - 185.2
+     - 181.0
+     - 193.2
    * - FF
      - ``ring_clk``
      - registers
      - 110
-     - 57.3
-     - 54.0
+     - 56.9
+     - 54.4
      - 60.9
 
 The port budgets count from the block's mean register arrival at each corner.
@@ -276,14 +273,14 @@ reports.
      - ``clk`` mean arrival (ps)
      - ``ring_clk`` mean arrival (ps)
    * - SS
-     - 283.9
-     - 86.4
+     - 277.9
+     - 86.0
    * - TT
-     - 218.4
-     - 64.0
+     - 214.3
+     - 63.6
    * - FF
-     - 182.8
-     - 52.7
+     - 179.4
+     - 52.3
 
 ``clk`` is timed with a ``BUFx4_ASAP7_75t_R`` driving the port, like every
 input, so the top must drive the pin at least that strongly for these
@@ -382,128 +379,124 @@ hold slack at an input is a minimum delay that the top must add.
      - Hold at TT (ps)
      - Hold at FF (ps)
    * - ingress in (``in_valid``, ``in_data``)
-     - 278.3
-     - 6.9
-     - 1.0
-     - -5.6
+     - 282.1
+     - 15.8
+     - 13.1
+     - 7.8
    * - ingress out (``in_ready``, ``in_tile``)
-     - 221.6
-     - 234.4
-     - 159.7
-     - 113.1
+     - 230.2
+     - 206.4
+     - 139.2
+     - 98.1
    * - egress out (``out_valid``, ``out_data``, ``out_tile``)
-     - 231.6
-     - 82.1
-     - 55.4
-     - 38.9
+     - 257.1
+     - 83.1
+     - 53.5
+     - 36.5
    * - egress in (``out_ready``)
-     - 12.3
-     - 14.1
-     - 3.5
-     - -3.7
+     - 30.7
+     - 40.3
+     - 23.1
+     - 12.9
    * - command in
-     - 183.0
-     - 24.6
-     - 10.6
-     - 0.9
+     - 185.7
+     - 36.2
+     - 23.8
+     - 13.9
    * - command out
-     - 305.3
-     - 111.3
-     - 73.9
-     - 53.2
+     - 309.1
+     - 104.7
+     - 68.6
+     - 48.6
    * - ring in (``ring_in_valid``, ``ring_in_data``)
-     - 5,595.6
-     - 45.2
-     - 26.3
-     - 14.8
+     - 5,584.6
+     - 58.9
+     - 37.1
+     - 23.2
    * - ring in, ready out (``ring_in_ready``)
-     - 5,768.8
-     - 157.6
-     - 107.7
-     - 78.3
-   * - ring out (``ring_out_valid``, ``ring_out_data``)
-     - 5,795.4
-     - 113.5
-     - 77.3
-     - 56.1
-   * - ring out, ready in (``ring_out_ready``)
-     - 5,710.3
-     - 47.8
-     - 28.2
-     - 16.8
-   * - scan in (``scan_in``)
-     - 365.8
-     - 22.5
-     - 11.0
-     - 0.6
-   * - scan out (``scan_out``)
-     - 216.0
-     - 118.9
+     - 5,767.6
+     - 158.5
+     - 108.4
      - 79.1
-     - 57.8
+   * - ring out (``ring_out_valid``, ``ring_out_data``)
+     - 5,793.6
+     - 111.1
+     - 75.6
+     - 55.0
+   * - ring out, ready in (``ring_out_ready``)
+     - 5,691.6
+     - 64.7
+     - 41.0
+     - 26.3
+   * - scan in (``scan_in``)
+     - 330.6
+     - 47.9
+     - 32.0
+     - 17.9
+   * - scan out (``scan_out``)
+     - 237.2
+     - 116.3
+     - 79.4
+     - 58.2
 
-Two inputs miss hold at FF in the trial build, by 5.6 ps on ``in_valid`` and
-``in_data`` and by 3.7 ps on ``out_ready``. Until the block is repaired, the
-top must keep those inputs stable for at least that long after the edge.
-``out_ready`` also has only 12.3 ps of setup slack at SS, because it reaches the
-enable of the egress slice's clock gate, so its 450 ps budget is a hard limit.
+Every interface meets hold at every corner. The smallest hold slack is 7.8 ps,
+on ``in_valid`` and ``in_data`` at FF, so the top needs no minimum delay at any
+input. ``out_ready`` has the least setup slack of any port, 30.7 ps at SS on
+its path into the egress port's beat counter, so its 450 ps budget is close to
+a hard limit.
 
 The ring connects one unit to the next, so both ends of those paths follow
 these rules. With the two units' clocks balanced, such a path holds whenever
 both hold slacks are positive. Its wire may take up to the sender's output
 slack plus the receiver's input slack less 1,970 ps, which is the 10 ns period
 less both 4 ns budgets, with the 30 ps uncertainty that both slacks count
-added back once. With the slacks of the trial build at SS that leaves at least
-9,421 ps for the wire, far more than any route between neighbours needs.
+added back once. With the slacks at SS that leaves at least 9,408 ps for the
+wire, far more than any route between neighbours needs.
 
 Power
 -----
 
-The block draws 77.2 mW at TT on the testbench's workload run, a table load
+The block draws 79.2 mW at TT on the testbench's workload run, a table load
 followed by a column pass and a row pass of four tiles each with the largest
 modulus (q = 268042241, g = 3). The figure is the sign-off command's power
-check on the final netlist of full-3, with activity from that run at 1.0 GHz
-and extracted parasitics. For 128 units this comes to about 9.9 W on the same
+check on the final netlist, with activity from that run at 1.0 GHz and
+extracted parasitics. For 128 units this comes to about 10.1 W on the same
 workload. The sign-off command adds the planned 2.5 mW to each SRAM on top of
 the typical view's own figure (see `Estimates`_).
 
 The static drop at that power, with the rails fed only at the M7 pins on the
-north and south edges, was 2.33% of the supply on ``VDD`` and 2.19% on
-``VSS`` in full-3. Against a rail budget of 3% from the chip's supply to the
-cells, this leaves 0.67% on ``VDD`` and 0.81% on ``VSS`` for the chip's grid
-up to the unit's pins, or 4.7 mV and 5.7 mV at the TT supply of 0.70 V.
+north and south edges, is 2.35% of the supply on ``VDD`` and 2.27% on
+``VSS`` in the sign-off command's IR check. Against a rail budget of 3% from
+the chip's supply to the cells, this leaves 0.65% on ``VDD`` and 0.73% on
+``VSS`` for the chip's grid up to the unit's pins, or 4.6 mV and 5.1 mV at the
+TT supply of 0.70 V.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 34 33 33
 
    * - Figure
-     - full-3 (sign-off)
-     - Release run (sign-off)
-     - Trial build (final stage)
+     - Sign-off command
+     - Final stage
    * - Power
-     - 77.2 mW, TT, workload
-     - 77.7 mW, TT, workload
-     - 69.4 mW, SS, flat 25%
+     - 79.2 mW, TT, workload
+     - 71.3 mW, SS, flat 25%
    * - Static drop on ``VDD``
-     - 2.33%
-     - 2.33% (16.3 mV)
-     - 3.60%
+     - 2.35% (16.4 mV)
+     - 3.56%
    * - Static drop on ``VSS``
-     - 2.19%
-     - 2.17% (15.2 mV)
-     - 3.28%
+     - 2.27% (15.9 mV)
+     - 3.33%
    * - Left for the chip's grid, ``VDD`` and ``VSS``
-     - 0.67% and 0.81%
-     - 0.67% and 0.83%
+     - 0.65% and 0.73%
      - none
 
 The final stage of the flow makes its own estimate at SS (0.63 V), with every
 net toggling in a quarter of the cycles and 2.5 mW per SRAM. It uses a flat
 rate because activity propagated through the multiplier trees runs away, so it
 checks the grid, while the workload figure is the one to budget with. Note
-that on the trial build this estimate is over 3% on both rails, so the grid
-is budgeted with the sign-off figure of the release run.
+that this estimate is over 3% on both rails, so the grid is budgeted with the
+sign-off figure.
 
 Scan
 ----
@@ -517,7 +510,7 @@ starts and ends near the west edge, where its ports are. Chain 7 holds the
 ends on the first stage of a synchronizer. ``SDFHx1`` has only a ``QN``
 output, so every flop inverts, and a chain with an odd number of flops inverts
 from its input to its output. The lengths are read from the chain table of the
-trial build's layout report.
+layout report.
 
 .. list-table::
    :header-rows: 1
@@ -576,7 +569,7 @@ trial build's layout report.
      - ``ring_clk``
      - 110
      - no
-     - 81.27 to 103.14
+     - 81.00 to 103.14
 
 In shift mode ``scan_en`` is 1, both clocks run at 100 MHz, every clock gate
 passes the clock, and every port has budgets of 4,000 ps in and out with a
@@ -584,16 +577,17 @@ minimum of 0 against its clock. The uncertainties and derates are those of
 the functional mode. Chain 7 shifts on ``ring_clk`` and the others on
 ``clk``. In functional mode the scan ports carry no data but keep the command
 ports' budgets (400 ps in, 500 ps out), and ``scan_en`` must be 0. The scan
-shift test passes on all eight chains of the full-3 final netlist.
+shift test passes on all eight chains of the final netlist of the release
+run.
 
 In shift mode the timer carries only the falling edge of the clock through
 the kit's clock gates, whose test enable is then 1. The registers behind a
 gate therefore have no rising clock arrival in that mode, and their shift
 paths are not timed (4,405 of the 4,771 ``clk`` register and SRAM clock pins
-in the trial build's final database). The scan paths are the same in both
-modes, and the functional mode times them with the same tree, the same hold
-check and a tenth of the shift period, so the functional figures above bound
-the shift mode for the scan ports.
+in the release 1.0 trial build, the last layout on which they were counted).
+The scan paths are the same in both modes, and the functional mode times
+them with the same tree, the same hold check and a tenth of the shift period,
+so the functional figures above bound the shift mode for the scan ports.
 
 Resets
 ------
@@ -649,10 +643,11 @@ macro's timing or power is therefore an estimate:
      - Basis
    * - SRAM-path slack at SS and FF
      - The typical view is read at both corners, with a 10% derate on the
-       macro (0.90 early, 1.10 late) in place of the 5% on cells. The trial
-       build's figures are in the SRAM rows of each timing report: 165.7 ps of
-       setup at SS into the SRAM inputs and -7.6 ps of hold at FF on
-       ``u_tilebuf.u_lane1_b`` (data input 43), the block's worst hold path.
+       macro (0.90 early, 1.10 late) in place of the 5% on cells. The
+       figures are in the SRAM rows of each timing report: 147.9 ps of setup
+       at SS into the SRAM inputs and 15.3 ps of hold at FF on
+       ``u_twiddle.u_stage_fwd`` (pin ``ce_in``). The block's worst hold path at
+       FF (5.0 ps) is not an SRAM path.
    * - Macro power
      - The planned 2.5 mW per macro at 1.0 GHz, added by the sign-off power
        check to what the typical view gives
@@ -703,9 +698,10 @@ block's derated arrivals at the table's own loads.
 
 Four checks compare the views with the block, and ``make signoff`` runs them
 all. The sign-off configuration plants a fault for each of them. The results
-below are those of the views built from the trial build's final database, and
-the abstract and Liberty models built there are identical to the copies kept in
-``views/``.
+below are those of the sign-off command's clean runs of these checks, before
+it plants the faults, on the views built from the final database. The
+abstract and Liberty models built there are identical to the copies kept in
+``views/`` (the command's ``rebuilt`` check).
 
 .. list-table::
    :header-rows: 1
@@ -713,7 +709,7 @@ the abstract and Liberty models built there are identical to the copies kept in
 
    * - Check
      - What it compares
-     - Trial build
+     - Result
    * - ``check_abstract``
      - The abstract against the final DEF: the size equals the die, the same
        pins, signal pins only on the south and west edges and on their layer's
@@ -732,7 +728,7 @@ the abstract and Liberty models built there are identical to the copies kept in
    * - ``check_views_annotation``
      - The netlist with each corner's SPEF: every net annotated, none in part,
        and no warning from the SPEF reader
-     - pass at SS and FF: 70,347 nets, none unannotated, 443 open outputs
+     - pass at SS and FF: 71,227 nets, none unannotated, 471 open outputs
        aside
    * - ``check_handoff_gds``
      - No shape on V7, M8, V8 or M9 in the hand-off GDS
@@ -749,5 +745,5 @@ The timing model check states its tolerances as follows:
 A model's hold requirement within 0.01 ps below the block's is taken as
 rounding.
 
-The block is not signed off. The views carry its open misses, which are listed
-in the README (Oxtongue-NTT, section Status).
+The block is signed off. The release run ended in ``SIGNOFF PASS``, and the
+README (Oxtongue-NTT, section Status) gives its figures against the targets.

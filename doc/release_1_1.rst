@@ -1,14 +1,13 @@
 Oxtongue-NTT release 1.1
 ========================
 
-Release 1.1 of ``oxt_ntt`` is the commit that adds this note. Its layout comes from the
-release run (``runs/release_1_1.rst``): one ``make signoff
+Release 1.1 of ``oxt_ntt`` is the commit that adds this note. Its layout comes
+from the release run (``runs/release_1_1.rst``): one ``make signoff
 SIGNOFF_ARGS=--record`` from an empty build folder in a fresh checkout of
-commit ``1288276``, with nothing done by hand. The release commit adds the
-figures that run recorded (``runs/signoff.csv``), the hand-off views that it
-built and the records. The block is **not signed off**: the skew over flops and SRAM clock pins
-misses its limit at SS, and the sign-off command's ``rebuilt`` and
-``faults`` checks failed in the release run.
+commit ``aaca31a``, with nothing done by hand. The release commit adds the
+figures that run recorded (``runs/signoff.csv``) and the records.
+The block is signed off: that run ended in ``SIGNOFF PASS`` with every
+project script passed, and ``signoff/pending`` is empty.
 
 What changed since release 1.0
 ------------------------------
@@ -28,15 +27,22 @@ What changed since release 1.0
        TT on those parasitics (``reports/4_cts_clock_tree.txt``)
      - The placement estimate read 20 ps of clock-pin slew where the routed
        tree gave 73 ps, so the tree could not be judged before routing.
-   * - SRAM branches are balanced 50 ps ahead of the registers
-     - SRAM data inputs were the worst hold paths at FF. They have 165 ps or
-       more of setup slack at SS.
+   * - SRAM branches are balanced 50 ps ahead of the registers, and then no
+       SRAM pin may lead the latest register by more than 40 ps
+     - SRAM data inputs were the worst hold paths at FF, and SRAM paths have
+       146 ps or more of setup slack at SS. Routing brings the SRAM pins up to
+       27 ps earlier than the tree stage's estimate, and the first release run
+       missed the skew limit (82.2 ps) with the lead alone.
    * - During hold repair at global route, the clock pins of the SRAMs and
        of the registers that sample input ports carry 14 ps more hold
        uncertainty
      - Those classes moved by up to 21 ps from the global-route estimate to
        extraction, against the 10 ps margin. The sign-off constraints are
        unchanged.
+   * - The route stage repairs setup a second time after the hold buffers are
+       legalized
+     - Legalization took setup at global route from -7.3 to -29.9 ps, under
+       the stage's -25 ps floor for detailed routing.
    * - The eco stage reads parasitics from a session of its own, routes each
        attempt in a session of its own with the clock spacing rule off and
        the router's default iterations, and runs up to three rounds
@@ -44,6 +50,10 @@ What changed since release 1.0
        them from the clock nets' spacing rule read back in a new session, the
        rest from routes stopped by DRT-1231, whose markers stay in the
        router's count for the rest of the session.
+   * - A setup repair in the eco stage that stops with RSZ-0074 keeps its
+       changes and is followed by a repair by sizing alone
+     - The resizer takes net shapes from global routes on a routed design,
+       and a route that misses a pin stopped the stage on a trial build.
    * - ``make signoff`` prints the command's verdict last and fails unless it
        is ``SIGNOFF PASS``
      - It reported ``every step passed`` and returned 0 on an open block.
@@ -52,8 +62,9 @@ What changed since release 1.0
        two mutants of the clock gates survived the testbench. The test fails
        on both.
 
-The records of this work are ``runs/clock_tree_1_1.rst`` and
-``runs/hold_repair_1_1.rst``.
+The records of this work are ``runs/clock_tree_1_1.rst``,
+``runs/hold_repair_1_1.rst``, ``runs/release_1_1_first_run.rst`` and
+``runs/skew_1_1.rst``.
 
 Verdicts
 --------
@@ -64,37 +75,49 @@ Verdicts
 
    * - Run
      - Verdict
-   * - ``make signoff SIGNOFF_ARGS=--record`` at ``1288276``
-     - ``SIGNOFF FAIL``: 27 checks passed, among them ``slack`` (36 of 36)
-       and ``clocks`` (16 of 16). ``rebuilt`` failed because the committed
-       Liberty models were those of release 1.0, and ``faults`` because its
-       SRAM clock fault needs ``check_clock_tree`` to pass first. Of the
-       project's scripts, ``check_clock_tree`` failed at SS on a skew of
-       82.2 ps against 80 ps and every other script passed. The target
-       printed the verdict last and returned an error.
-   * - ``signoff run signoff/oxt_ntt.toml --release``
-     - not run; it cannot pass while the skew is open
+   * - ``make signoff SIGNOFF_ARGS=--record`` at ``aaca31a``
+     - ``SIGNOFF PASS``: 29 checks passed, among them ``slack`` (36 of 36),
+       ``clocks`` (16 of 16), ``rebuilt`` (3 of 3) and ``faults`` (11 of
+       11). Every project script passed, ``check_clock_tree`` at SS, TT and
+       FF among them (skew 47.5, 45.0 and 45.1 ps). The target printed the
+       verdict last and returned 0.
+   * - ``signoff run signoff/oxt_ntt.toml --release`` on the same build
+     - ``SIGNOFF PASS``: 30 checks passed, ``record`` among them (19 of 19
+       figures equal to ``runs/signoff.csv``)
+   * - ``make signoff SIGNOFF_ARGS=--record`` at ``1288276`` (first run)
+     - ``SIGNOFF FAIL``: the skew over flops and SRAM pins was 82.2 ps at SS,
+       ``faults`` could not judge its SRAM clock fault while that failed, and
+       ``rebuilt`` compared release 1.0's Liberty models
+       (``runs/release_1_1_first_run.rst``)
 
 Hand-off set
 ------------
 
 ``make views`` builds the set into ``build/oxt_ntt/views``, as for release
-1.0 (``doc/release_1_0.rst``). The abstract and the two Liberty models built
-by the release run are committed in ``views/``.
+1.0 (``doc/release_1_0.rst``). The abstract and the two Liberty models that
+the release run rebuilt are committed in ``views/``. They were built by the
+same flow on the same inputs before the release run, and the ``rebuilt``
+check compared them with the release run's own.
 
-The abstract is unchanged. The Liberty models differ from release 1.0's by
-up to 23 ps on the clock-to-output arcs, because the clock tree changed.
+The abstract is unchanged since release 1.0. The Liberty models changed
+with the clock tree.
 
 Known weaknesses
 ----------------
 
-Open, in ``signoff/pending`` and the README: the skew at SS (82.2 ps, with
-the flops alone at 53.2 ps). A 35 ps SRAM lead met the skew, but its routed
-database missed setup by 13.7 ps on a butterfly multiplier path, and the eco
-stage's repair stopped there with RSZ-0074 on a net whose global route does
-not reach every pin. Hold at FF has 2.3 ps of margin and setup at SS 4.6 ps,
-short of the +3 and +10 ps aims. The final hold buffer count (4,595,
-335.0 um2) is 41 over release 1.0's. The integration notes give release
-1.0's figures. Four mutants survive the testbench; the clock gating test
-catches two of them (the SRAM gate's test enable inverted, the butterfly
-gate's enable stuck at 1) outside the sign-off command.
+The hold buffers grew to 5,025 (366.3 um2), 471 more than in release 1.0,
+against the aim of no growth. Against the first release 1.1 run, buffers on
+SRAM inputs rose from 46 to 119, since one delay buffer at an SRAM gate (31
+to 35 ps) takes back most of the lead, and buffers on functional register
+paths rose from 436 to 884, which was not traced to a cause. Scan and port
+buffers fell. A finer delay step at the SRAM gates would give some of the
+SRAM hold room back. Four mutants survive the sign-off command's mutant
+run. The clock gating test catches two of them (the SRAM gate's test enable
+inverted, the butterfly gate's enable stuck at 1) outside the command, and
+the other two are the Montgomery step's zero test held at 1, equivalent for
+canonical operands, and the activate condition inverted for ``config_id``
+alone, which no test kills. The eco stage's repair can stop with RSZ-0074 on
+a global route that misses a pin. It then goes on by sizing alone, which
+repaired the trial build where it happened, but the cause was not found. The
+SRAM-path slack, the macro power and the IR figures are estimates on the
+macro's typical view.

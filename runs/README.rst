@@ -134,7 +134,7 @@ therefore estimates.
      - 0
      - 8,547
      - ``clock_tree_1_1.rst``, ``hold_repair_1_1.rst``
-   * - release-1.1
+   * - release-1.1, first run
      - routed, GDS, sign-off
      - +4.6
      - 0
@@ -142,4 +142,31 @@ therefore estimates.
      - 0
      - 0
      - 8,543
+     - ``release_1_1_first_run.rst``
+   * - eco-1.1, 35 ps lead
+     - eco on the trial's routed database
+     - +8.1
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 8,547 routed
+     - ``skew_1_1.rst``
+   * - bound-1.1
+     - routed, eco, views
+     - +11.7
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 8,578 routed
+     - ``skew_1_1.rst``
+   * - release-1.1
+     - routed, GDS, sign-off
+     - +11.7
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 8,579
      - ``release_1_1.rst``

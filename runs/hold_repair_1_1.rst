@@ -168,18 +168,19 @@ second round then met every figure with 0 markers:
 
 That run was made at six threads. The trial build stopped at the eco stage
 and has no layout picture of its own. The release run repeated it figure for
-figure through that stage, so its picture (``runs/release_1_1.png``) shows
+figure through that stage, so its picture (``runs/release_1_1_first_run.png``) shows
 the same layout. The repair's own faults took four tries
 to get round. Following the repair with the incremental global router, as
 the release 1.0 stage did, stopped it with RSZ-0074 in a second round on a
 net that the first round's router had taken up, and on the 35 ps build in
 its first round. Without a global route in the session the repair crashed
 in the router's net callback on its first pin swap or resize. The stage as
-released routes every net globally at the start of each round, repairs on
-placement estimates for the nets it changes and keeps the extracted
-parasitics of the rest, and routes every net globally again for the guides.
+released routes every net globally at the start of each round, repairs
+with the extracted parasitics of the nets it leaves alone, and routes every
+net globally again for the guides.
 On the 35 ps build that still stopped with RSZ-0074 (``found route to 1
 pins, expected 2``) on a three-pin net whose pins lie inside one GCell, and
 setting such nets dont_touch one at a time did not get past them. That build
-was not released, and the fault stays open for the stage. The release run's
-figures are in ``runs/release_1_1.rst``.
+was not released. The stage now keeps the changes made before such a stop
+and repairs again by sizing alone (``runs/skew_1_1.rst``). The release run's
+figures are in ``runs/release_1_1_first_run.rst``.
