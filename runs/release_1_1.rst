@@ -57,7 +57,8 @@ Stages
      - +11.5
      - -3.9
      -
-     - 0 router markers, skew 47.5 ps at SS
+     - 0 router markers, skew 47.5 ps at SS; one scan input fails at FF
+       (``u_port_out.reorder_data[792]_reg/SI``)
    * - Eco, one round
      - +11.7
      - +11.5
@@ -86,6 +87,9 @@ The eco stage's checks report:
 Setup needed no repair (+11.7 ps at SS against the stage's 10 ps margin). The
 hold repair found 12 endpoints under its 5 ps margin at FF, one of them
 failing, and inserted 9 hold buffers. The repair did not stop with RSZ-0074.
+Release 1.1 aimed at hold met at FF before the eco stage, and this one scan
+hop missed that by 3.9 ps. SRAM inputs and port registers, the classes that
+the route stage's extra hold uncertainty covers, met it.
 
 Sign-off
 --------
