@@ -157,8 +157,12 @@ Result
 The bound and the second setup repair were judged in one build that started
 from the first release run's placed database (the stages before the tree are
 unchanged) and ran the committed tree, route and eco stages to the hand-off
-views. The release run reproduced it (``runs/release_1_1.rst``). Figures are
-ps at SS unless marked.
+views. The release run reproduced it byte for byte (``runs/release_1_1.rst``),
+so its picture is this build's layout. Figures are ps at SS unless marked.
+
+.. image:: release_1_1.png
+   :width: 400
+   :alt: routed oxt_ntt with the bounded SRAM lead
 
 .. list-table::
    :header-rows: 1
