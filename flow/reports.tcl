@@ -141,55 +141,47 @@ proc report_clocks {file corners} {
     }
 }
 
-# Hold buffers (the repair names them hold*) by the endpoint class they serve:
-# SRAM inputs, scan inputs of flops, outputs and paths from inputs, and the
-# functional paths between registers. A buffer whose chain reaches several
-# classes counts once, in the first of that order.
-proc hold_endpoint_classes {inst seen} {
-    set classes {}
-    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set load [$iterm getInst]
-        set master [$load getMaster]
-        if {[string match hold* [$load getName]] && ![dict exists $seen [$load getName]]} {
-            dict set seen [$load getName] 1
-            lappend classes {*}[hold_endpoint_classes $load $seen]
-        } elseif {[$master isBlock]} {
-            lappend classes sram
-        } elseif {[[$iterm getMTerm] getName] eq "SI"} {
-            lappend classes scan
-        } else {
-            lappend classes register
-        }
+# Hold buffers (the repair names them hold*) by the endpoint class of the
+# worst hold path through each: SRAM inputs, scan inputs of flops, paths from
+# input ports or to output ports, and the functional paths between registers.
+# A buffer in front of a gate belongs to the path's end, not to the gate: in
+# release 1.1 the buffers ahead of the muxes at the SRAM inputs were counted
+# as register to register by their first load. A buffer on no timed hold
+# path is counted apart, so that the report never hides one.
+proc hold_buffer_class {inst} {
+    set paths [find_timing_paths -through [get_pins [$inst getName]/Y] -path_delay min \
+                   -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $paths]} {
+        return untimed
     }
-    if {[llength [[[$inst findITerm Y] getNet] getBTerms]]} {
-        lappend classes port
+    set path [lindex $paths 0]
+    set end [get_property $path endpoint]
+    set start [get_property [lindex [get_property $path points] 0] pin]
+    if {[get_property $end is_port]} {
+        return port
     }
-    return $classes
-}
-
-proc hold_chain_source_is_port {inst} {
-    set net [[$inst findITerm A] getNet]
-    while {1} {
-        if {[llength [$net getBTerms]]} {
-            return 1
-        }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "" || ![string match hold* [$driver getName]] && ![string match input* [$driver getName]]} {
-            return 0
-        }
-        set net [[$driver findITerm A] getNet]
+    set end_inst [sta::sta_to_db_inst [get_cells -of_objects $end]]
+    if {[[$end_inst getMaster] isBlock]} {
+        return sram
     }
+    if {[get_property $end lib_pin_name] eq "SI"} {
+        return scan
+    }
+    if {[get_property $start is_port]} {
+        return port
+    }
+    return register
 }
 
 proc report_hold_buffers {file} {
-    set counts {sram 0 scan 0 port 0 register 0}
-    set areas {sram 0.0 scan 0.0 port 0.0 register 0.0}
+    set names {sram "SRAM inputs" scan "scan inputs (SI)" port "ports" \
+               register "functional, register to register" untimed "on no timed hold path"}
+    set counts {}
+    set areas {}
+    dict for {class name} $names {
+        dict set counts $class 0
+        dict set areas $class 0.0
+    }
     set total_cells 0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
@@ -197,19 +189,12 @@ proc report_hold_buffers {file} {
             incr total_cells
         }
         if {![string match hold* [$inst getName]]} continue
-        set classes [hold_endpoint_classes $inst {}]
-        if {[hold_chain_source_is_port $inst]} {
-            lappend classes port
-        }
-        foreach class {sram scan port register} {
-            if {$class in $classes} break
-        }
+        set class [hold_buffer_class $inst]
         dict incr counts $class
         set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
         dict set areas $class [expr {[dict get $areas $class] + $area}]
     }
     set lines [list [format "%-34s %6s %9s" class cells "area um2"]]
-    set names {sram "SRAM inputs" scan "scan inputs (SI)" port "ports" register "functional, register to register"}
     set count_sum 0
     set area_sum 0.0
     dict for {class name} $names {
