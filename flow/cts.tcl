@@ -401,30 +401,118 @@ proc branch_target {pins target} {
 # Routing brings the SRAM clock pins 6 to 27 ps earlier than the placement
 # estimate, and the latest registers about 1 ps later, so the skew over every
 # flop and SRAM pin is set by the earliest SRAM. An SRAM pin more than
-# max_lead ahead of the latest register gets a delay buffer at its gate.
-proc limit_sram_lead {clock max_lead delay_cell} {
-    for {set pass 0} {$pass < 4} {incr pass} {
+# max_lead ahead of the latest register is taken back by the least delay
+# that brings it within max_lead, so that it keeps as much of its hold room
+# as the bound allows. A single BUFx2 at the gate adds 35 to 37 ps, and with
+# it alone the SRAM pins of release 1.1 ended 9 to 31 ps ahead. The steps,
+# measured at three SRAM gates in the estimate at SS: the gate one or two
+# sizes smaller (about +3 and +7 ps, with 39 and 48 ps of slew at the SRAM
+# pin, against 34), or a buffer at the gate's input, from BUFx12f (+17 to
+# +19 ps) to BUFx2 (+35 to +37 ps), with the gate at its full size. Every
+# SRAM over the bound takes the next step together, and each stops at the
+# first step that brings it within the bound.
+set sram_lead_steps {
+    {ICGx8DC_ASAP7_75t_L {}}
+    {ICGx6p67DC_ASAP7_75t_L {}}
+    {ICGx5p33DC_ASAP7_75t_L {}}
+    {ICGx8DC_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+    {ICGx8DC_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+    {ICGx8DC_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+    {ICGx8DC_ASAP7_75t_L BUFx10_ASAP7_75t_L}
+    {ICGx8DC_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+    {ICGx8DC_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+    {ICGx8DC_ASAP7_75t_L BUFx3_ASAP7_75t_L}
+    {ICGx8DC_ASAP7_75t_L BUFx5_ASAP7_75t_L}
+    {ICGx8DC_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+    {ICGx8DC_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+}
+
+# Take out the delay buffer that delay_branch put at a pin
+proc undelay_branch {iterm} {
+    set buffer [[clock_driver [$iterm getNet]] getInst]
+    if {![string match clock_delay* [$buffer getName]]} {
+        error "undelay_branch: [pin_name $iterm] is driven by [$buffer getName]"
+    }
+    bypass_buffer $buffer
+}
+
+# A step's gate size, then its buffer. The resizer's buffer insertion needs
+# the estimate brought up to date after odb edits, so every SRAM changes its
+# gate first, and the buffers follow one estimate later.
+proc set_sram_steps {steps} {
+    global sram_lead_steps
+    dict for {handle step} $steps {
+        lassign [lindex $sram_lead_steps [expr {$step - 1}]] old_gate old_buffer
+        if {$old_buffer ne ""} {
+            undelay_branch $handle
+        }
+        set gate [lindex $sram_lead_steps $step 0]
+        [$handle getInst] swapMaster [[ord::get_db] findMaster $gate]
+    }
+    estimate_parasitics -placement
+    dict for {handle step} $steps {
+        set buffer [lindex $sram_lead_steps $step 1]
+        if {$buffer ne ""} {
+            delay_branch $handle $buffer
+        }
+    }
+    estimate_parasitics -placement
+}
+
+proc limit_sram_lead {clock max_lead} {
+    global sram_lead_steps
+    set srams {}
+    set handles {}
+    foreach {handle pins} [clock_branches $clock] {
+        if {[branch_target $pins 0.0] < 0.0} {
+            lappend srams $handle
+            dict set handles $handle 0
+            if {[[[$handle getInst] getMaster] getName] ne [lindex $sram_lead_steps 0 0]} {
+                error "limit_sram_lead: [pin_name $handle] is not a [lindex $sram_lead_steps 0 0]"
+            }
+        }
+    }
+    for {set pass 0} {$pass < [llength $sram_lead_steps]} {incr pass} {
         set latest 0.0
-        set srams {}
+        set leads {}
         dict for {handle pins} [clock_branches $clock] {
             set last [lindex [arrival_span $pins] 1]
-            if {[branch_target $pins 0.0] < 0.0} {
-                lappend srams $handle $last
+            if {$handle in $srams} {
+                if {[dict exists $handles $handle]} {
+                    dict set leads $handle $last
+                }
             } else {
                 set latest [expr {max($latest, $last)}]
             }
         }
-        set delayed 0
-        foreach {handle last} $srams {
-            if {$latest - $last > $max_lead} {
-                puts [format "limit_sram_lead: %s %.1f ps ahead of the latest register at %.1f ps" \
-                    [pin_name $handle] [expr {$latest - $last}] $latest]
-                delay_branch $handle $delay_cell
-                incr delayed
+        set changes {}
+        dict for {handle last} $leads {
+            set lead [expr {$latest - $last}]
+            set step [dict get $handles $handle]
+            if {$lead <= $max_lead} {
+                if {$pass > 0 && $step > 0} {
+                    lassign [lindex $sram_lead_steps $step] gate buffer
+                    puts [format "limit_sram_lead: %s %.1f ps ahead, step %d: gate %s, buffer %s" \
+                        [pin_name $handle] $lead $step $gate [expr {$buffer eq "" ? "none" : $buffer}]]
+                }
+                dict unset handles $handle
+                continue
             }
+            if {$step + 1 == [llength $sram_lead_steps]} {
+                error [format "limit_sram_lead: %s still %.1f ps ahead after the last step" [pin_name $handle] $lead]
+            }
+            if {$step == 0} {
+                puts [format "limit_sram_lead: %s %.1f ps ahead of the latest register at %.1f ps" \
+                    [pin_name $handle] $lead $latest]
+            }
+            incr step
+            dict set changes $handle $step
+            dict set handles $handle $step
         }
-        estimate_parasitics -placement
-        if {!$delayed} break
+        if {![llength $changes]} {
+            return
+        }
+        set_sram_steps $changes
     }
 }
 
@@ -512,7 +600,7 @@ proc balance_clock {clock tolerance delay_cell step report} {
     }
     remove_unloaded_tree
     estimate_parasitics -placement
-    limit_sram_lead $clock $::sram_max_lead $delay_cell
+    limit_sram_lead $clock $::sram_max_lead
 
     set lines [list [format "%s: target %.1f ps, %d delay buffers added" $clock $target $::clock_delays]]
     dict for {handle pins} [clock_branches $clock] {
@@ -560,9 +648,10 @@ estimate_parasitics -placement
 # so the limit on the lead is the skew over every flop and SRAM pin (80 ps).
 # The branches are balanced with a lead of 50 ps, which left the SRAM pins
 # 41 to 65 ps ahead of the latest register in the estimate and gave 82.2 ps
-# of skew after routing. The bound of 40 ps then takes the earliest SRAM
-# pins back. One delay buffer adds 31 to 35 ps there, so every SRAM pin
-# ends 9 to 31 ps ahead, and the routed skew was 47.5 ps.
+# of skew after routing. The bound of 40 ps then takes each SRAM pin over
+# it back by the least step of delay that brings it within 40 ps. The SRAM
+# pins then end 32 to 40 ps ahead in the estimate, and the routed skew was
+# 62.9 ps at SS (47.5 ps with one BUFx2 at each gate, 8 to 32 ps ahead).
 set sram_lead 50.0
 set sram_max_lead 40.0
 balance_clock clk 12 BUFx2_ASAP7_75t_L 20 $build/reports/4_cts_branches.txt
