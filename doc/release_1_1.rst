@@ -121,3 +121,13 @@ a global route that misses a pin. It then goes on by sizing alone, which
 repaired the trial build where it happened, but the cause was not found. The
 SRAM-path slack, the macro power and the IR figures are estimates on the
 macro's typical view.
+
+Correction
+----------
+
+The hold-buffer classes in this note come from a report that classed each
+buffer by its first load. Classed by the worst hold path through each
+buffer, release 1.1 has 844 buffers on SRAM input paths and 192 between
+registers, so the register-to-register paths did not grow: the SRAM bound's
+single buffer took back the SRAM inputs' hold room (``runs/sram_lead_steps.rst``).
+Release 1.2 changes that report and the bound (``doc/release_1_2.rst``).

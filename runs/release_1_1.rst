@@ -193,3 +193,8 @@ which no test kills. The hold buffers (5,025, 366.3 um2) are 471 over
 release 1.0's. Against the first run, those on SRAM inputs rose from 46 to
 119 and those on functional register paths from 436 to 884, and the second
 rise was not traced to a cause.
+
+The hold-buffer classes in this record are those of the report as it then
+was, which classed each buffer by its first load. By path, the buffers of
+this layout are 844 on SRAM input paths, 3,392 on scan hops, 597 on port
+paths and 192 between registers (``runs/sram_lead_steps.rst``).
