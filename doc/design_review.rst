@@ -263,9 +263,10 @@ Cases from the release 1.0 reading
 
 Release 1.0 was rebuilt from an empty build folder and read again for cases
 that fail now. R1-9 and R1-10 come from the first release 1.1 run and the
-builds after it. The figures are in ``runs/clock_tree_1_1.rst``,
-``runs/hold_repair_1_1.rst``, ``runs/skew_1_1.rst`` and
-``runs/release_1_1.rst``.
+builds after it, and R1-11 to R1-13 from the hold buffers of release 1.1.
+The figures are in ``runs/clock_tree_1_1.rst``,
+``runs/hold_repair_1_1.rst``, ``runs/skew_1_1.rst``,
+``runs/release_1_1.rst`` and ``runs/sram_lead_steps.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -307,10 +308,11 @@ builds after it. The figures are in ``runs/clock_tree_1_1.rst``,
        were the worst hold paths at FF, with 115 hold buffers on them.
      - moderate
      - The SRAM branches are balanced 50 ps ahead of the registers, and then
-       no SRAM pin may lead the latest register by more than 40 ps (R1-9).
-       SRAM paths keep 146 ps or more of setup slack. SRAM input hold
-       buffers are 119 after global route, against 115 in release 1.0, since
-       the bound takes most of the lead back.
+       no SRAM pin may lead the latest register by more than 40 ps (R1-9,
+       R1-12). SRAM paths keep 146 ps or more of setup slack. Classed by
+       path (R1-11), the hold buffers on SRAM input paths were 773 in
+       release 1.0, 271 in the first release 1.1 run and 844 in release 1.1,
+       where the bound took most of the lead back.
      - ``check_clock_tree`` by sink class; hold buffer report by class
    * - R1-4
      - The eco stage's incremental route left 795 markers, so no repair could
@@ -379,6 +381,45 @@ builds after it. The figures are in ``runs/clock_tree_1_1.rst``,
        again by sizing alone, and lists every stop in its report. The route
        stage repairs setup once more after legalization (-2.0 ps).
      - the eco stage's checks report; ``reports/5_1_global_route_slack.txt``
+   * - R1-11
+     - The hold-buffer report classed each buffer by its first load, so a
+       buffer ahead of the multiplexer at an SRAM data input counted as
+       register to register. Release 1.1's records gave 119 buffers on SRAM
+       inputs and 884 between registers, and called the rise from 436
+       untraced. By path they are 844 and 192.
+     - moderate
+     - Each hold buffer is classed by the end and start of the worst hold
+       path through it, and a buffer on no timed hold path has a row of its
+       own. The final databases of release 1.0, the first release 1.1 run
+       and release 1.1 were classed again on their extracted parasitics.
+     - ``reports/*_hold_buffers.txt``; the class table in
+       ``runs/sram_lead_steps.rst``
+   * - R1-12
+     - The 40 ps bound on the SRAM lead added one BUFx2, 35 to 37 ps, at
+       each gate over it, so SRAM pins that led by 41 to 50 ps ended 8 to
+       17 ps ahead. The hold buffers on SRAM input paths rose from 271 to
+       844, and the block's from 4,595 to 5,025.
+     - moderate
+     - Each SRAM over the bound takes the least of thirteen graded steps
+       (the gate one or two sizes smaller, or one of ten buffers at its
+       input) that brings it within 40 ps: 32.3 to 39.8 ps ahead in the
+       estimate. Release 1.2 has 575 buffers on SRAM input paths and
+       4,807 in all, with the skew at 62.9 ps at SS.
+     - the tree stage's log; ``check_clock_tree``;
+       ``runs/sram_lead_steps.rst``
+   * - R1-13
+     - The 14 ps of extra hold uncertainty on the clock pins of the
+       input-port registers during the route stage's repair (R1-2) also
+       applies to the scan hops into those registers. Hops within one leaf
+       net, which have about 14 ps of hold slack at FF, then get buffers:
+       158 in release 1.1 and 1.2, none in release 1.0. The 30 um gate
+       clones (R1-1) add 136 buffers on hops between two copies of a gate.
+     - minor
+     - Not mended in release 1.2. The margin belongs on the port paths
+       alone, for example as a smaller minimum input delay while the repair
+       runs, and the chains can be stitched within each gate's register
+       groups.
+     - the scan hop table in ``runs/sram_lead_steps.rst``
 
 Checks that held
 ----------------

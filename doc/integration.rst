@@ -14,8 +14,8 @@ Floorplan and Clocking).
 
 Every figure below is read from one layout unless it names another run.
 The figures come from ``make integration-figures`` and the sign-off command on
-the final database of the release 1.1 run, ``make signoff`` at commit
-``aaca31a`` (``runs/release_1_1.rst``).
+the final database of the release 1.2 run, ``make signoff`` at commit
+``770eab7`` (``runs/release_1_2.rst``).
 
 ``make integration-figures`` writes a layout report and a timing report for
 each corner into ``build/oxt_ntt/reports`` (``integration_layout.txt``,
@@ -44,8 +44,8 @@ Block
        15.12 um above the south core edge, six twiddle SRAMs against the north
        core edge
    * - Cells
-     - ASAP7 7.5-track, all LVT. 70,488 standard cells, 7,114 taps and end
-       cells and 638,404 fillers (layout report).
+     - ASAP7 7.5-track, all LVT. 70,254 standard cells, 7,114 taps and end
+       cells and 638,941 fillers (layout report).
    * - Supplies
      - ``VDD`` and ``VSS``, pins on M7 at the north and south edges only
 
@@ -169,13 +169,18 @@ Clock
 
 ``clk`` enters at x 123.132 um on the south edge, where the root buffer of the
 block's tree stands next to the pin. The tree is built of ``BUFx12f`` and
-``BUFx16f`` LVT buffers, with an ``ICGx8DC`` at each SRAM clock pin and one
-clock gate for each butterfly, the twiddle pipeline, the lane networks and the
-port registers. The tree stage splits the widest of these gates, and the
-final database has 165 clock gates in all. The tree was built to an insertion
-of at most 350 ps and a skew of at most 80 ps at every flop and SRAM clock
-pin, and ``check_clock_tree`` passes both at every corner. At SS the clock
-pins lie between 279.7 and 327.2 ps, a skew of 47.5 ps.
+``BUFx16f`` LVT buffers, with a clock gate at each SRAM clock pin and one for
+each butterfly, the twiddle pipeline, the lane networks and the port
+registers. The tree stage splits the widest of these gates, and the final
+database has 165 clock gates in all. The SRAM gates are ``ICGx8DC`` cells
+except at ``u_twiddle.u_fhi1`` and ``u_twiddle.u_flo1``, which have the
+smaller ``ICGx6p67DC``, and each of the other twelve has one delay buffer
+(``BUFx3`` to ``BUFx12f``) at its input. These bound each SRAM pin's lead over
+the latest register to 40 ps in the tree stage's estimate. The tree was
+built to an insertion of at most 350 ps and a skew of at most 80 ps at every
+flop and SRAM clock pin, and ``check_clock_tree`` passes both at every corner.
+At SS the clock pins lie between 266.3 and 329.2 ps, a skew of 62.9 ps. The
+earliest is an SRAM pin (``u_twiddle.u_flo1``) and the latest a register.
 
 The top balances its own registers and the scratchpad's to the block's
 insertion. The insertion below is the late arrival at each clock pin, with
@@ -199,65 +204,65 @@ kit has one set of extraction rules.
      - ``clk``
      - registers
      - 4,757
-     - 303.0
-     - 279.7
-     - 327.2
+     - 303.7
+     - 278.2
+     - 329.2
    * - SS
      - ``clk``
      - SRAMs
      - 14
-     - 294.9
-     - 284.9
-     - 304.7
+     - 279.3
+     - 266.3
+     - 291.2
    * - SS
      - ``ring_clk``
      - registers
      - 110
-     - 93.8
-     - 91.2
-     - 97.8
+     - 94.0
+     - 91.3
+     - 98.2
    * - TT
      - ``clk``
      - registers
      - 4,757
-     - 233.1
-     - 210.3
-     - 255.4
+     - 233.8
+     - 208.9
+     - 261.6
    * - TT
      - ``clk``
      - SRAMs
      - 14
-     - 224.4
-     - 219.4
-     - 232.3
+     - 214.3
+     - 203.5
+     - 224.1
    * - TT
      - ``ring_clk``
      - registers
      - 110
-     - 69.3
-     - 66.8
-     - 73.4
+     - 69.6
+     - 67.0
+     - 73.9
    * - FF
      - ``clk``
      - registers
      - 4,757
-     - 194.8
-     - 172.4
-     - 217.5
+     - 195.5
+     - 171.3
+     - 224.6
    * - FF
      - ``clk``
      - SRAMs
      - 14
-     - 185.2
-     - 181.0
-     - 193.2
+     - 178.3
+     - 169.3
+     - 187.2
    * - FF
      - ``ring_clk``
      - registers
      - 110
-     - 56.9
-     - 54.4
-     - 60.9
+     - 57.2
+     - 54.5
+     - 61.5
 
 The port budgets count from the block's mean register arrival at each corner.
 Each register's arrival is taken midway between early and late, and the mean
@@ -273,14 +278,14 @@ reports.
      - ``clk`` mean arrival (ps)
      - ``ring_clk`` mean arrival (ps)
    * - SS
-     - 277.9
-     - 86.0
+     - 278.5
+     - 86.2
    * - TT
-     - 214.3
-     - 63.6
+     - 214.9
+     - 63.8
    * - FF
-     - 179.4
-     - 52.3
+     - 180.0
+     - 52.6
 
 ``clk`` is timed with a ``BUFx4_ASAP7_75t_R`` driving the port, like every
 input, so the top must drive the pin at least that strongly for these
@@ -379,69 +384,69 @@ hold slack at an input is a minimum delay that the top must add.
      - Hold at TT (ps)
      - Hold at FF (ps)
    * - ingress in (``in_valid``, ``in_data``)
-     - 282.1
-     - 15.8
-     - 13.1
-     - 7.8
+     - 283.6
+     - 18.3
+     - 14.5
+     - 8.5
    * - ingress out (``in_ready``, ``in_tile``)
-     - 230.2
-     - 206.4
-     - 139.2
-     - 98.1
+     - 209.4
+     - 205.8
+     - 140.0
+     - 99.7
    * - egress out (``out_valid``, ``out_data``, ``out_tile``)
-     - 257.1
-     - 83.1
-     - 53.5
-     - 36.5
+     - 266.1
+     - 81.0
+     - 52.7
+     - 36.4
    * - egress in (``out_ready``)
-     - 30.7
-     - 40.3
-     - 23.1
-     - 12.9
+     - 24.7
+     - 37.9
+     - 25.1
+     - 15.1
    * - command in
-     - 185.7
-     - 36.2
-     - 23.8
-     - 13.9
+     - 184.7
+     - 38.6
+     - 24.4
+     - 12.3
    * - command out
-     - 309.1
-     - 104.7
-     - 68.6
-     - 48.6
+     - 313.8
+     - 101.1
+     - 66.6
+     - 47.4
    * - ring in (``ring_in_valid``, ``ring_in_data``)
-     - 5,584.6
-     - 58.9
-     - 37.1
-     - 23.2
+     - 5,583.2
+     - 58.3
+     - 35.6
+     - 22.0
    * - ring in, ready out (``ring_in_ready``)
-     - 5,767.6
-     - 158.5
-     - 108.4
-     - 79.1
+     - 5,768.3
+     - 158.1
+     - 108.0
+     - 78.6
    * - ring out (``ring_out_valid``, ``ring_out_data``)
-     - 5,793.6
-     - 111.1
-     - 75.6
-     - 55.0
+     - 5,792.6
+     - 111.8
+     - 76.4
+     - 55.8
    * - ring out, ready in (``ring_out_ready``)
-     - 5,691.6
-     - 64.7
-     - 41.0
-     - 26.3
+     - 5,692.7
+     - 63.8
+     - 39.6
+     - 25.3
    * - scan in (``scan_in``)
-     - 330.6
-     - 47.9
-     - 32.0
-     - 17.9
+     - 349.9
+     - 42.6
+     - 28.5
+     - 15.7
    * - scan out (``scan_out``)
-     - 237.2
-     - 116.3
-     - 79.4
-     - 58.2
+     - 232.9
+     - 113.3
+     - 77.7
+     - 57.2
 
-Every interface meets hold at every corner. The smallest hold slack is 7.8 ps,
+Every interface meets hold at every corner. The smallest hold slack is 8.5 ps,
 on ``in_valid`` and ``in_data`` at FF, so the top needs no minimum delay at any
-input. ``out_ready`` has the least setup slack of any port, 30.7 ps at SS on
+input. ``out_ready`` has the least setup slack of any port, 24.7 ps at SS on
 its path into the egress port's beat counter, so its 450 ps budget is close to
 a hard limit.
 
@@ -450,7 +455,7 @@ these rules. With the two units' clocks balanced, such a path holds whenever
 both hold slacks are positive. Its wire may take up to the sender's output
 slack plus the receiver's input slack less 1,970 ps, which is the 10 ns period
 less both 4 ns budgets, with the 30 ps uncertainty that both slacks count
-added back once. With the slacks at SS that leaves at least 9,408 ps for the
+added back once. With the slacks at SS that leaves at least 9,405 ps for the
 wire, far more than any route between neighbours needs.
 
 Power
@@ -465,10 +470,10 @@ workload. The sign-off command adds the planned 2.5 mW to each SRAM on top of
 the typical view's own figure (see `Estimates`_).
 
 The static drop at that power, with the rails fed only at the M7 pins on the
-north and south edges, is 2.35% of the supply on ``VDD`` and 2.27% on
+north and south edges, is 2.35% of the supply on ``VDD`` and 2.29% on
 ``VSS`` in the sign-off command's IR check. Against a rail budget of 3% from
-the chip's supply to the cells, this leaves 0.65% on ``VDD`` and 0.73% on
-``VSS`` for the chip's grid up to the unit's pins, or 4.6 mV and 5.1 mV at the
+the chip's supply to the cells, this leaves 0.65% on ``VDD`` and 0.71% on
+``VSS`` for the chip's grid up to the unit's pins, or 4.5 mV and 5.0 mV at the
 TT supply of 0.70 V.
 
 .. list-table::
@@ -482,13 +487,13 @@ TT supply of 0.70 V.
      - 79.2 mW, TT, workload
      - 71.3 mW, SS, flat 25%
    * - Static drop on ``VDD``
-     - 2.35% (16.4 mV)
-     - 3.56%
+     - 2.35% (16.5 mV)
+     - 3.57%
    * - Static drop on ``VSS``
-     - 2.27% (15.9 mV)
-     - 3.33%
+     - 2.29% (16.0 mV)
+     - 3.35%
    * - Left for the chip's grid, ``VDD`` and ``VSS``
-     - 0.65% and 0.73%
+     - 0.65% and 0.71%
      - none
 
 The final stage of the flow makes its own estimate at SS (0.63 V), with every
@@ -545,7 +550,7 @@ layout report.
      - ``clk``
      - 680
      - no
-     - 60.21 to 78.57
+     - 59.94 to 78.57
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - ``clk``
@@ -644,10 +649,10 @@ macro's timing or power is therefore an estimate:
    * - SRAM-path slack at SS and FF
      - The typical view is read at both corners, with a 10% derate on the
        macro (0.90 early, 1.10 late) in place of the 5% on cells. The
-       figures are in the SRAM rows of each timing report: 147.9 ps of setup
-       at SS into the SRAM inputs and 15.3 ps of hold at FF on
-       ``u_twiddle.u_stage_fwd`` (pin ``ce_in``). The block's worst hold path at
-       FF (5.0 ps) is not an SRAM path.
+       figures are in the SRAM rows of each timing report: 138.1 ps of setup
+       at SS into the SRAM inputs and 11.7 ps of hold at FF on
+       ``u_twiddle.u_flo0`` (pin ``wd_in[49]``). The block's worst hold path
+       at FF (4.7 ps) is not an SRAM path.
    * - Macro power
      - The planned 2.5 mW per macro at 1.0 GHz, added by the sign-off power
        check to what the typical view gives
@@ -723,12 +728,12 @@ abstract and Liberty models built there are identical to the copies kept in
        first, middle and last bit of ``in_data``, ``cmd_data``,
        ``ring_in_data``, ``scan_in``, ``out_data`` and ``ring_out_data``, and on
        ``in_ready``, ``cmd_ready`` and ``cmd_done``
-     - pass: clock to output within +2.28 ps at SS and +0.85 ps at FF
-       (``ring_out_data[7]``), setup and hold within 0.01 ps
+     - pass: clock to output within +2.27 ps at SS (``out_data[0]``) and
+       +0.84 ps at FF (``ring_out_data[0]``), setup and hold within 0.01 ps
    * - ``check_views_annotation``
      - The netlist with each corner's SPEF: every net annotated, none in part,
        and no warning from the SPEF reader
-     - pass at SS and FF: 71,227 nets, none unannotated, 471 open outputs
+     - pass at SS and FF: 70,993 nets, none unannotated, 471 open outputs
        aside
    * - ``check_handoff_gds``
      - No shape on V7, M8, V8 or M9 in the hand-off GDS

@@ -437,14 +437,17 @@ Clocking
 
 ``clk`` enters at the middle of the south edge. Each SRAM clock pin has its own
 ``ICGx8DC`` gate in ``oxt_sram``, and each butterfly, the twiddle pipeline, the
-lane networks and the port registers have their own gates. The tree is built of
+lane networks and the port registers have their own gates. Before the tree is
+built, every gate whose registers spread wider than 30 um is cloned, one copy
+for each group of its registers no wider than that, so that the trees below
+the gates stay shallow and their leaves short. The tree is built of
 ``BUFx12f`` and ``BUFx16f`` LVT buffers to an insertion of at most 350 ps and a
 skew of at most 80 ps at every flop and SRAM clock pin.
 
 The global router keeps the nets above the leaves on M4 to M7, but routes each
 leaf net like a signal, mostly on M2 and M3 at two to three times the
-resistance of M5. Three steps after the tree builder keep the leaves short and
-the insertion low:
+resistance of M5. Four steps after the tree builder keep the leaves short,
+the insertion low and the SRAM pins early within the skew limit:
 
 - Every leaf buffer is moved to the median of its registers. The tree builder
   puts the leaf buffers of a gated net on the taps of its H-tree, and the lane
@@ -457,6 +460,13 @@ the insertion low:
   balanced to the mean arrival at SS within 12 ps. A late branch is hung from
   the earlier net of the tree whose arrival fits, and an early branch gets a
   small buffer at its root.
+- The SRAM branches are balanced 50 ps ahead of the registers, which gives
+  the macro's 50 ps of input hold without buffers and starts the read paths
+  early. Routing brings the SRAM pins up to 27 ps earlier than the estimate,
+  so an SRAM pin that leads the latest register by more than 40 ps is then
+  taken back by the least delay that brings it within 40 ps: its gate one or
+  two sizes smaller, or one buffer at the gate's input. In release 1.2 the
+  skew over flops and SRAM pins was 62.9 ps at SS.
 
 ``ring_clk`` enters on the west edge and reaches only the ring slice and its
 payload register, about 110 flops.

@@ -170,3 +170,21 @@ therefore estimates.
      - 0
      - 8,579
      - ``release_1_1.rst``
+   * - sram-steps
+     - routed, eco, views, sign-off
+     - +10.5
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 8,564
+     - ``sram_lead_steps.rst``
+   * - release-1.2
+     - routed, GDS, sign-off
+     - +10.5
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - 8,564
+     - ``release_1_2.rst``

@@ -86,7 +86,9 @@ The eco stage's checks report:
 
 Setup needed no repair (+11.7 ps at SS against the stage's 10 ps margin). The
 hold repair found 12 endpoints under its 5 ps margin at FF, one of them
-failing, and inserted 9 hold buffers. The repair did not stop with RSZ-0074.
+failing, and inserted 11 hold buffers (9 in the resizer's closing message,
+which counts its last pass only; 11 new hold cells in the database). The
+repair did not stop with RSZ-0074.
 Release 1.1 aimed at hold met at FF before the eco stage, and this one scan
 hop missed that by 3.9 ps. SRAM inputs and port registers, the classes that
 the route stage's extra hold uncertainty covers, met it.

@@ -63,8 +63,8 @@ the SRAM input paths, which the lead of the first run had brought down from
 773 to 271 and the 40 ps bound took back up to 844. Against release 1.0, the
 scan hops rose by 326 and the port paths by 123. The port rise is the cost of
 the 14 ps of extra hold uncertainty that the route stage's repair puts on the
-input-port registers (``runs/hold_repair_1_1.rst``). The scan rise was not
-traced to a cause.
+input-port registers (``runs/hold_repair_1_1.rst``). The scan rise is traced
+under Scan hops below.
 
 The bound's single step
 -----------------------
@@ -232,8 +232,8 @@ With one ``BUFx2`` each, release 1.1's SRAM pins ended 9.5 to 30.5 ps ahead
      - +11.7, +11.5, -3.9 ps
      - +6.0, +5.5, -5.1 ps
    * - Eco stage
-     - 1 round, 9 hold buffers, 0 markers
-     - 1 round, 3 hold buffers, 1 buffer and 1 resize, 0 markers
+     - 1 round, 11 hold buffers, 0 markers
+     - 1 round, 60 hold buffers, 1 slew buffer, 1 resize, 0 markers
    * - Final, extracted: setup SS, hold SS, hold FF
      - +11.7, +11.5, +5.0 ps
      - +10.5, +13.4, +4.7 ps
@@ -309,3 +309,57 @@ committed views. ``check_clock_tree`` passed at SS, TT and FF::
 
 The release run of release 1.2 (``runs/release_1_2.rst``) repeated this build
 from an empty folder.
+
+Scan hops
+---------
+
+To find where the scan hops' buffers come from, every scan input of the three
+final layouts was traced back through its hold buffers to the flop that
+drives it, and each hop was put in one class by the clock of its two flops:
+the same leaf net, the same clock gate on another leaf, two copies of one
+cloned gate, or two different gates. The count is of the buffers on each
+hop's scan-input net, so it differs a little from the class report above,
+which goes by the worst path through each buffer. The script was a scratch
+session and is not in the repository.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Hops, buffers on them
+     - Release 1.0
+     - Release 1.1
+     - Release 1.2
+   * - Same leaf net
+     - 2,029, 0
+     - 1,932, 158
+     - 1,931, 158
+   * - Same gate, other leaf
+     - 824, 129
+     - 741, 128
+     - 741, 134
+   * - Copies of one cloned gate
+     - 99, 111
+     - 278, 249
+     - 278, 247
+   * - Different gates
+     - 1,888, 2,993
+     - 1,888, 2,865
+     - 1,890, 2,916
+   * - From a port or a latch
+     - 27, 7
+     - 28, 6
+     - 27, 6
+
+Two causes account for the rise. The 14 ps of extra hold uncertainty that
+the route stage's repair puts on the clock pins of the registers that sample
+input ports (``runs/hold_repair_1_1.rst``) also applies to the scan hops into
+those registers. A hop on one leaf net has about 14 ps of hold slack at FF,
+which the 10 ps margin leaves alone, but not the extra 14 ps: the 158
+buffers on same-leaf hops all end at such registers (``ring_payload`` 63,
+``out_data`` 29, ``u_port_in.in_data_sample`` 27 and others). Release 1.1
+also clones the clock gates by 30 um groups instead of 50 um, so 179 more
+hops run between two copies of a gate, with 136 more buffers. Neither is
+mended in release 1.2. The extra uncertainty belongs on the port paths alone
+(for example as a smaller minimum input delay while the repair runs), and
+the chains could be stitched within each gate's register groups.
