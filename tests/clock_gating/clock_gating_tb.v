@@ -16,68 +16,10 @@ module clock_gating_tb;
     localparam PHASE_ACTIVE = 2'd2;
     localparam PHASE_SCAN = 2'd3;
 
-    // clocks
-    reg clk = 1'b0;
-    reg ring_clk = 1'b0;
+    reg rst_n = 1'b0;
+    reg ring_rst_n = 1'b0;
 
-    always #0.5 clk = ~clk;
-
-    initial begin
-        #3.7;
-        forever #5.0 ring_clk = ~ring_clk;
-    end
-
-    // ports
-    reg          rst_n = 1'b0;
-    reg          ring_rst_n = 1'b0;
-    reg          in_valid = 1'b0;
-    reg  [111:0] in_data = 112'd0;
-    wire         in_ready;
-    wire [4:0]   in_tile;
-    wire         out_valid;
-    wire [111:0] out_data;
-    wire [4:0]   out_tile;
-    reg          cmd_valid = 1'b0;
-    reg  [63:0]  cmd_data = 64'd0;
-    wire         cmd_ready;
-    wire         cmd_done;
-    wire         cmd_error;
-    reg          ring_in_valid = 1'b0;
-    reg  [7:0]   ring_in_data = 8'd0;
-    wire         ring_in_ready;
-    wire         ring_out_valid;
-    wire [7:0]   ring_out_data;
-    reg          scan_en = 1'b0;
-    wire [7:0]   scan_out;
-
-    oxt_ntt dut (
-        .clk(clk),
-        .rst_n(rst_n),
-        .in_valid(in_valid),
-        .in_data(in_data),
-        .in_ready(in_ready),
-        .in_tile(in_tile),
-        .out_valid(out_valid),
-        .out_data(out_data),
-        .out_tile(out_tile),
-        .out_ready(1'b1),
-        .cmd_valid(cmd_valid),
-        .cmd_data(cmd_data),
-        .cmd_ready(cmd_ready),
-        .cmd_done(cmd_done),
-        .cmd_error(cmd_error),
-        .ring_clk(ring_clk),
-        .ring_rst_n(ring_rst_n),
-        .ring_in_valid(ring_in_valid),
-        .ring_in_data(ring_in_data),
-        .ring_in_ready(ring_in_ready),
-        .ring_out_valid(ring_out_valid),
-        .ring_out_data(ring_out_data),
-        .ring_out_ready(1'b1),
-        .scan_en(scan_en),
-        .scan_in(8'd0),
-        .scan_out(scan_out)
-    );
+    `include "oxt_ntt_setup.vh"
 
     // gated clocks
     wire [GATES - 1:0] gated_clk;
@@ -165,30 +107,7 @@ module clock_gating_tb;
         end
     endgenerate
 
-    // case files
-    reg [63:0]  setup_words [0:3];
-    reg [111:0] table_beats [0:TABLE_BEATS - 1];
-    reg [111:0] source_image [0:WORDS - 1];
-    reg [111:0] expected_image [0:WORDS - 1];
-    reg [111:0] result_image [0:WORDS - 1];
-    reg         result_written [0:WORDS - 1];
-
-    reg [1023:0] case_dir;
-    integer      word;
-
-    initial begin
-        if (!$value$plusargs("case=%s", case_dir))
-            case_dir = "tests/cases/column_forward_top";
-        for (word = 0; word < WORDS; word = word + 1) begin
-            source_image[word] = {112{1'bx}};
-            expected_image[word] = {112{1'bx}};
-            result_written[word] = 1'b0;
-        end
-        $readmemh({case_dir, "/setup.hex"}, setup_words);
-        $readmemh({case_dir, "/tables.hex"}, table_beats);
-        $readmemh({case_dir, "/pass0_in.hex"}, source_image);
-        $readmemh({case_dir, "/pass0_out.hex"}, expected_image);
-    end
+    `include "oxt_ntt_case.vh"
 
     // egress capture, transform-major after a forward column pass
     integer egress_beat = 0;
@@ -202,66 +121,6 @@ module clock_gating_tb;
             egress_beat = egress_beat + 1;
         end
     end
-
-    // results
-    integer passed = 0;
-    integer failed = 0;
-
-    task check;
-        input                 condition;
-        input [8 * 160 - 1:0] text;
-        begin
-            if (condition) begin
-                passed = passed + 1;
-            end else begin
-                failed = failed + 1;
-                $display("FAIL %0s", text);
-            end
-        end
-    endtask
-
-    // stimulus
-    task send_ring_byte;
-        input [7:0] value;
-        begin
-            @(negedge ring_clk);
-            ring_in_data = value;
-            ring_in_valid = 1'b1;
-            @(posedge ring_clk);
-            while (ring_in_ready !== 1'b1)
-                @(posedge ring_clk);
-            @(negedge ring_clk);
-            ring_in_valid = 1'b0;
-        end
-    endtask
-
-    task send_command;
-        input [63:0] value;
-        begin
-            @(negedge clk);
-            cmd_data = value;
-            cmd_valid = 1'b1;
-            @(posedge clk);
-            while (cmd_ready !== 1'b1)
-                @(posedge clk);
-            @(negedge clk);
-            cmd_valid = 1'b0;
-        end
-    endtask
-
-    task send_beat;
-        input [111:0] value;
-        begin
-            @(negedge clk);
-            in_data = value;
-            in_valid = 1'b1;
-            @(posedge clk);
-            while (in_ready !== 1'b1)
-                @(posedge clk);
-            @(negedge clk);
-            in_valid = 1'b0;
-        end
-    endtask
 
     // Returns at the falling edge after cmd_done, with cmd_error in command_error.
     reg     command_error;
@@ -303,15 +162,7 @@ module clock_gating_tb;
     reg [8 * 160 - 1:0] text;
 
     initial begin
-        // resets, the ring released first so that its side of the crossing is clear
-        repeat (10) @(posedge ring_clk);
-        #2.5;
-        ring_rst_n = 1'b1;
-        repeat (20) @(posedge clk);
-        #0.25;
-        rst_n = 1'b1;
-        while (cmd_ready !== 1'b1)
-            @(posedge clk);
+        release_resets;
 
         idle_stretch("after reset");
 
@@ -321,9 +172,7 @@ module clock_gating_tb;
         @(negedge clk);
         stretch = "configuration";
         phase = PHASE_IDLE;
-        send_ring_byte(8'h00);
-        for (index = 0; index < 10; index = index + 1)
-            send_ring_byte(payload[8 * index +: 8]);
+        send_frame(payload);
         repeat (IDLE_CYCLES) @(negedge clk);
         phase = PHASE_OFF;
 
@@ -389,14 +238,6 @@ module clock_gating_tb;
         end
 
         $display("RESULT passed=%0d failed=%0d", passed, failed);
-        $finish;
-    end
-
-    // watchdog
-    initial begin
-        #200000;
-        $display("FAIL simulation did not end within 200 us");
-        $display("RESULT passed=%0d failed=%0d", passed, failed + 1);
         $finish;
     end
 

@@ -26,7 +26,7 @@ for file in "$root"/rtl/*.v; do
 done
 [ ${#sources[@]} -gt 0 ] || give_up "no RTL in rtl/"
 
-iverilog -g2012 -o "$work/x_check.vvp" -s x_check_tb "$root/tests/x_check/x_check_tb.v" \
+iverilog -g2012 -I "$root/tests/common" -o "$work/x_check.vvp" -s x_check_tb "$root/tests/x_check/x_check_tb.v" \
     "${sources[@]}" "$root"/sim/*.v >"$work/build.log" 2>&1 \
     || { cat "$work/build.log" >&2; give_up "build failed"; }
 timeout 300 vvp -n "$work/x_check.vvp" >"$work/sim.log" 2>&1
