@@ -7,7 +7,7 @@ CHECK_PYTHON   := $(or $(PYTHON_EXE),python3)
 SLVT_DESIGN            ?= $(CHECK_BUILD)/3_place.odb
 CLOCK_TREE_ODB         ?= $(CHECK_BUILD)/4_cts.odb
 CLOCK_TREE_SPEF        ?=
-CLOCK_TREE_SDC         ?= constraints/func.sdc
+CLOCK_TREE_MODES       ?= func shift
 CLOCK_TREE_CORNERS     ?= SS TT FF
 UTILIZATION_FLOORPLAN  ?= $(CHECK_BUILD)/2_floorplan.odb
 UTILIZATION_PLACED     ?= $(CHECK_BUILD)/3_place.odb
@@ -22,13 +22,20 @@ OUTLINE_NETLIST        ?= $(CHECK_BUILD)/1_synth.v
 check_slvt_share:
 	python3 scripts/check_slvt_share.py $(SLVT_DESIGN)
 
-# One session per corner. Every corner runs, and any failure fails the target.
+# One session per corner and mode, each mode with its own constraints. Every
+# session runs, and any failure fails the target. A functional section keeps
+# the bare corner as its header, because scripts/integration_figures.tcl reads
+# the insertion rows by that header.
 check_clock_tree:
 	@failed=""; \
 	for corner in $(CLOCK_TREE_CORNERS); do \
-		echo "== $$corner"; \
-		ODB=$(CLOCK_TREE_ODB) CORNER=$$corner SPEF=$(CLOCK_TREE_SPEF) SDC=$(CLOCK_TREE_SDC) \
-			$(CHECK_OPENROAD) scripts/check_clock_tree.tcl || failed="$$failed $$corner"; \
+		for mode in $(CLOCK_TREE_MODES); do \
+			section=$$corner; \
+			if [ $$mode != func ]; then section=$$corner/$$mode; fi; \
+			echo "== $$section"; \
+			ODB=$(CLOCK_TREE_ODB) CORNER=$$corner MODE=$$mode SPEF=$(CLOCK_TREE_SPEF) SDC=constraints/$$mode.sdc \
+				$(CHECK_OPENROAD) scripts/check_clock_tree.tcl || failed="$$failed $$section"; \
+		done; \
 	done; \
 	if [ -n "$$failed" ]; then echo "FAIL check_clock_tree: failed at$$failed"; exit 1; fi; \
 	echo "PASS check_clock_tree"
@@ -45,3 +52,16 @@ check_scan:
 
 check_outline:
 	OUTLINE_ODB=$(OUTLINE_ODB) SYNTH_NETLIST=$(OUTLINE_NETLIST) $(CHECK_OPENROAD) scripts/check_outline.tcl
+
+POWER_ODB      ?= $(CHECK_BUILD)/6_final.odb
+# The kit has one set of extraction rules, so the SS file holds the TT parasitics too.
+POWER_SPEF     ?= $(CHECK_BUILD)/6_final_ss.spef
+POWER_ACTIVITY ?= build/signoff/oxt_ntt/activity/activity.tcl
+POWER_SDC      ?= constraints/func.sdc
+POWER_REPORT   ?= build/checks/power_breakdown/power_breakdown.txt
+
+.PHONY: power_breakdown
+
+power_breakdown:
+	ODB=$(POWER_ODB) SPEF=$(POWER_SPEF) ACTIVITY=$(POWER_ACTIVITY) SDC=$(POWER_SDC) REPORT=$(POWER_REPORT) \
+		$(CHECK_OPENROAD) scripts/power_breakdown.tcl
