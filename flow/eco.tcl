@@ -81,6 +81,18 @@ proc destroy_wire {net} {
     }
 }
 
+# The repair names its hold buffers hold*. Its closing message counts only
+# the last pass, so the stage counts them by name against the routed database.
+proc hold_buffers {} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match hold* [$inst getName]]} {
+            dict set names [$inst getName] 1
+        }
+    }
+    return $names
+}
+
 # endpoints outside the fan-out of the touched nets, and how far their worst
 # slacks moved since the routed database
 proc untouched_moves {touched slacks_before} {
@@ -141,6 +153,14 @@ set max_rounds 3
 set repair_stops {}
 set extracted 5_route
 set block [ord::get_db_block]
+
+# Utilization and hold buffers are taken from this session whenever a round's
+# database is kept. The route sessions change only wires, so this session's
+# cells are then those of the kept database.
+set holds_routed [hold_buffers]
+set holds_kept $holds_routed
+report_utilization $build/reports/5_2_eco_utilization.txt
+
 while {$rounds < $max_rounds && [needs_repair]} {
     incr rounds
     set cells_before [cell_states]
@@ -148,13 +168,16 @@ while {$rounds < $max_rounds && [needs_repair]} {
     # repair
     # The repair keeps the extracted parasitics of the nets it leaves alone.
     # Without a global route in the session its pin swaps crashed in the
-    # router's net callback, so the design is routed globally first.
+    # router's net callback, so the design is routed globally first. The
+    # router then follows the edits up to legalization and routes only the
+    # nets they changed.
     set_global_routing_layer_adjustment $signal_layers 0.25
     global_route -allow_congestion
     estimate_parasitics -placement
     foreach corner $corners {
         read_spef -corner $corner $build/${extracted}_$corner.spef
     }
+    global_route -start_incremental
     repair_design -slew_margin 5 -cap_margin 5
 
     # Setup at SS is repaired to 10 ps, so that the hold buffers and the
@@ -240,8 +263,8 @@ while {$rounds < $max_rounds && [needs_repair]} {
     puts "eco: round $rounds, $changed cells changed, [dict size $round_touched] nets touched"
     if {!$changed} break
 
-    # Every net gets new guides, but only the touched nets lose their wires.
-    # The router leaves the rest alone.
+    # Only the touched nets lose their wires, and the detailed router leaves
+    # the rest alone.
     foreach name [dict keys $round_touched] {
         set net [$block findNet $name]
         if {$net eq "NULL"} {
@@ -250,8 +273,7 @@ while {$rounds < $max_rounds && [needs_repair]} {
             destroy_wire $net
         }
     }
-    set_global_routing_layer_adjustment $signal_layers 0.25
-    global_route -allow_congestion -congestion_report_file $build/reports/5_2_eco_congestion.rpt
+    global_route -end_incremental -allow_congestion -congestion_report_file $build/reports/5_2_eco_congestion.rpt
     foreach name [dict keys $round_touched] {
         set net [$block findNet $name]
         if {![llength [$net getGuides]] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
@@ -262,53 +284,25 @@ while {$rounds < $max_rounds && [needs_repair]} {
     set touched [dict merge $touched $round_touched]
 
     # detailed route
-    # Each attempt routes in a session of its own, which writes the round's
-    # database. The router keeps its copy of the design until the session
-    # ends, and after a stop the markers of the unfinished pass stay in the
-    # count of every later route in that session, where no pass clears them.
-    # This session never gets the new wires, so a later round routes the
-    # nets of the earlier rounds again.
+    # Each attempt routes in a session of its own (flow/eco_route.tcl), which
+    # writes the round's database. The router keeps its copy of the design
+    # until the session ends, and after a stop the markers of the unfinished
+    # pass stay in the count of every later route in that session, where no
+    # pass clears them. This session never gets the new wires, so a later
+    # round routes the nets of the earlier rounds again.
     # DRT-1231 (no access point) stops the router on a few pins of untouched
     # nets, also when nothing changed (the SE pins of two registers in release
     # 1.0). The nets of that pin's cell then lose their wires too, clock nets
     # aside, and the route starts again.
-    set route_script {
-        source flow/settings.tcl
-        set round $::env(ECO_ROUND)
-        load_database $build/5_2_eco_round${round}_placed.odb
-        # A new session reads the clock nets' tapered pin patches at their
-        # rule's double spacing, and a null eco on the release 1.0 database
-        # left 411 such markers against the rails and nearby pins that no
-        # pass cleared. The rules are taken off for the route and put back
-        # after it, so new wires can pass the clock roots at single spacing.
-        set rules {}
-        foreach net [[ord::get_db_block] getNets] {
-            if {[$net getNonDefaultRule] ne "NULL"} {
-                dict set rules $net [$net getNonDefaultRule]
-                $net setNonDefaultRule NULL
-            }
-        }
-        if {[catch {detailed_route -output_drc $build/reports/5_2_eco_drc.rpt -verbose 1} message]} {
-            puts "eco route: $message"
-            exit 1
-        }
-        dict for {net rule} $rules {
-            $net setNonDefaultRule $rule
-        }
-        puts "eco route: [drt::detailed_route_num_drvs] markers"
-        write_db $build/5_2_eco_round$round.odb
-        write_def $build/5_2_eco_round$round.def
-        exit 0
-    }
-    # A session that reads its script from standard input goes on after a
-    # failed command, so the script runs inside a catch.
+    # With -exit a failed command ends the route session with status 1
+    # instead of leaving it at the prompt.
     set routed 0
     while {1} {
         incr route_rounds
         write_db $build/5_2_eco_round${rounds}_placed.odb
         set route_log $build/logs/5_2_eco_route$route_rounds.log
-        set failed [catch {exec env ECO_ROUND=$rounds openroad -no_init -no_splash -threads $::env(THREADS) \
-            << "if {\[catch {$route_script} message\]} {puts \$message; exit 2}" >& $route_log} message]
+        set failed [catch {exec env ECO_ROUND=$rounds openroad -no_init -no_splash -exit -threads $::env(THREADS) \
+            flow/eco_route.tcl >& $route_log} message]
         set handle [open $route_log]
         set log [read $handle]
         close $handle
@@ -368,6 +362,8 @@ while {$rounds < $max_rounds && [needs_repair]} {
     set best_slews [sta::max_slew_violation_count]
     set after $round_after
     set kept "repaired in round $rounds"
+    set holds_kept [hold_buffers]
+    report_utilization $build/reports/5_2_eco_utilization.txt
     set untouched [untouched_moves $touched $slacks_before]
     puts "eco: untouched $untouched"
 }
@@ -380,6 +376,14 @@ if {$rounds} {
     puts $handle [format "cells changed       %d (%d new, %d resized, %d moved, %d removed, %d rewired) in %d rounds" \
         [tcl::mathop::+ {*}[dict values $counts]] {*}[dict values $counts] $rounds]
 }
+set holds_inserted 0
+foreach name [dict keys $holds_kept] {
+    if {![dict exists $holds_routed $name]} {
+        incr holds_inserted
+    }
+}
+puts $handle [format "hold buffers        %d inserted, %d in the kept database (%d routed)" \
+    $holds_inserted [dict size $holds_kept] [dict size $holds_routed]]
 if {$route_rounds} {
     puts $handle "nets rerouted       [dict size $touched] ($rerouted touched by the repair, in $route_rounds routes)"
     puts $handle "router DRC markers  $markers"

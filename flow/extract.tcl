@@ -7,9 +7,4 @@ source flow/settings.tcl
 set stage $::env(EXTRACT_STAGE)
 load_database $build/$stage.odb
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-
-# The kit has one set of extraction rules, so both corners get the same file.
-foreach corner {ss ff} {
-    write_spef $build/${stage}_$corner.spef
-}
+extract_to_spef $build/$stage {ss ff}

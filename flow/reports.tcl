@@ -141,36 +141,57 @@ proc report_clocks {file corners} {
     }
 }
 
-# Hold buffers (the repair names them hold*) by the endpoint class of the
-# worst hold path through each: SRAM inputs, scan inputs of flops, paths from
-# input ports or to output ports, and the functional paths between registers.
-# A buffer in front of a gate belongs to the path's end, not to the gate: in
-# release 1.1 the buffers ahead of the muxes at the SRAM inputs were counted
-# as register to register by their first load. A buffer on no timed hold
-# path is counted apart, so that the report never hides one.
+# Hold buffers (the repair names them hold*) by the class of the worst hold
+# path through each: SRAM inputs, scan inputs of flops, paths from input
+# ports or to output ports, and the functional paths between registers. A
+# buffer on no timed hold path is counted apart.
+# Every path through a buffer runs from its fanin cone to its fanout cone, so
+# when the cones allow one class only, that is the class of the worst path
+# and the buffer needs only a hold slack at its output. A buffer with mixed
+# cones gets a path search of its own, bounded by the ends of its fanout cone
+# to take about 12 ms instead of 50 ms.
 proc hold_buffer_class {inst} {
-    set paths [find_timing_paths -through [get_pins [$inst getName]/Y] -path_delay min \
-                   -group_path_count 1 -endpoint_path_count 1]
-    if {![llength $paths]} {
+    set name [$inst getName]
+    set output [get_pins $name/Y]
+    set ends [get_fanout -from $output -endpoints_only -flat -trace_arcs all]
+    if {![llength $ends]} {
         return untimed
     }
-    set path [lindex $paths 0]
-    set end [get_property $path endpoint]
-    set start [get_property [lindex [get_property $path points] 0] pin]
-    if {[get_property $end is_port]} {
-        return port
+    set starts [get_fanin -to [get_pins $name/A] -startpoints_only -flat -trace_arcs all]
+    foreach step {cones path} {
+        if {$step eq "path"} {
+            set paths [find_timing_paths -through $output -to $ends -path_delay min \
+                           -group_path_count 1 -endpoint_path_count 1]
+            if {![llength $paths]} {
+                return untimed
+            }
+            set path [lindex $paths 0]
+            set ends [list [get_property $path endpoint]]
+            set starts [list [get_property [lindex [get_property $path points] 0] pin]]
+        }
+        set classes {}
+        set data_end 0
+        foreach end $ends {
+            if {[get_property $end is_port]} {
+                lappend classes port
+            } elseif {[[[sta::sta_to_db_inst [get_cells -of_objects $end]] getMaster] isBlock]} {
+                lappend classes sram
+            } elseif {[get_property $end lib_pin_name] eq "SI"} {
+                lappend classes scan
+            } else {
+                set data_end 1
+            }
+        }
+        if {$data_end} {
+            foreach start $starts {
+                lappend classes [expr {[get_property $start is_port] ? "port" : "register"}]
+            }
+        }
+        set classes [lsort -unique $classes]
+        if {[llength $classes] == 1 && ($step eq "path" || [get_property $output slack_min] ne "INF")} {
+            return $classes
+        }
     }
-    set end_inst [sta::sta_to_db_inst [get_cells -of_objects $end]]
-    if {[[$end_inst getMaster] isBlock]} {
-        return sram
-    }
-    if {[get_property $end lib_pin_name] eq "SI"} {
-        return scan
-    }
-    if {[get_property $start is_port]} {
-        return port
-    }
-    return register
 }
 
 proc report_hold_buffers {file} {

@@ -80,15 +80,20 @@ proc load_libraries {{corners {}}} {
     }
 }
 
-# Extracted parasitics for the corners loaded, written to STEM_CORNER.spef and
-# read back. The kit has one set of extraction rules, so every corner gets the
-# same parasitics, each from its own file.
-proc extract_corners {stem corners} {
+# Extracted parasitics written to STEM_CORNER.spef for each corner named. The
+# kit has one set of extraction rules, so every corner gets the same
+# parasitics, each in its own file.
+proc extract_to_spef {stem corners} {
     global platform
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
     foreach corner $corners {
         write_spef ${stem}_$corner.spef
     }
+}
+
+# the same for the corners loaded, read back
+proc extract_corners {stem corners} {
+    extract_to_spef $stem $corners
     foreach corner $corners {
         read_spef -corner $corner ${stem}_$corner.spef
     }
