@@ -48,11 +48,11 @@ GLOBAL_PLACE_INPUTS := flow/settings.tcl flow/global_place.tcl flow/scan.tcl \
                        constraints/func.sdc constraints/oxt_ntt.sdc
 PLACE_INPUTS    := flow/settings.tcl flow/checks.tcl flow/place.tcl flow/reports.tcl \
                    constraints/func.sdc constraints/oxt_ntt.sdc
-CTS_INPUTS      := flow/settings.tcl flow/checks.tcl flow/cts.tcl flow/clock_estimate.tcl flow/reports.tcl \
+CTS_INPUTS      := flow/settings.tcl flow/checks.tcl flow/cts.tcl flow/scan.tcl flow/clock_estimate.tcl flow/reports.tcl \
                    constraints/func.sdc constraints/oxt_ntt.sdc
-ROUTE_INPUTS    := flow/settings.tcl flow/checks.tcl flow/route.tcl flow/reports.tcl \
+ROUTE_INPUTS    := flow/settings.tcl flow/checks.tcl flow/route.tcl flow/scan.tcl flow/reports.tcl \
                    constraints/func.sdc constraints/oxt_ntt.sdc
-ECO_INPUTS      := flow/settings.tcl flow/checks.tcl flow/eco.tcl flow/extract.tcl flow/reports.tcl \
+ECO_INPUTS      := flow/settings.tcl flow/checks.tcl flow/eco.tcl flow/eco_route.tcl flow/extract.tcl flow/reports.tcl \
                    constraints/func.sdc constraints/oxt_ntt.sdc
 FINAL_INPUTS    := flow/settings.tcl flow/finish.tcl flow/reports.tcl \
                    constraints/func.sdc constraints/oxt_ntt.sdc
@@ -122,7 +122,7 @@ $(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(BUILD)/cts.hash
 	$(call run_logged,4_cts,$(OPENROAD) flow/cts.tcl)
 	$(call run_logged,4_cts_estimate,$(OPENROAD) flow/clock_estimate.tcl)
 	-@$(MAKE) --no-print-directory check_clock_tree CLOCK_TREE_ODB=$@ CLOCK_TREE_SPEF=$(BUILD)/4_cts_estimate.spef \
-		CLOCK_TREE_CORNERS="SS TT" > $(BUILD)/reports/4_cts_clock_tree.txt 2>&1
+		CLOCK_TREE_CORNERS="SS TT" CLOCK_TREE_MODES=func > $(BUILD)/reports/4_cts_clock_tree.txt 2>&1
 	@test "$$(grep -c '^clk: .* clock pins, worst slew' $(BUILD)/reports/4_cts_clock_tree.txt)" -eq 2 \
 		|| { tail -n 20 $(BUILD)/reports/4_cts_clock_tree.txt; echo "cts: clock tree report incomplete"; exit 1; }
 	@grep -E "^(==|clk:)" $(BUILD)/reports/4_cts_clock_tree.txt
@@ -177,7 +177,7 @@ SIGNOFF_OUT  := build/signoff/$(DESIGN)
 SIGNOFF_LOGS := build/signoff/logs
 SIGNOFF_ARGS ?=
 FINAL_CHECKS := check_scan check_clock_tree check_slvt_share check_utilization check_gds_layers x-check check_outline \
-                check_abstract check_timing_model check_views_annotation check_handoff_gds
+                check_abstract check_timing_model check_views_annotation check_handoff_gds power_breakdown
 .PHONY: signoff
 signoff: views
 	@rm -rf $(SIGNOFF_LOGS)
@@ -217,7 +217,7 @@ include scripts/checks.mk
 include scripts/integration.mk
 include scripts/views.mk
 
-.PHONY: test test-full unit-test x-check clock-gating bench signoff-function ci
+.PHONY: test test-full unit-test x-check clock-gating config-id bench signoff-function ci
 
 unit-test:
 	bash tests/unit/run.sh
@@ -228,10 +228,13 @@ x-check:
 clock-gating:
 	bash tests/clock_gating/run.sh
 
+config-id:
+	bash tests/config_id/run.sh
+
 bench:
 	bash tb/run.sh
 
-test: model-check unit-test x-check clock-gating bench
+test: model-check unit-test x-check clock-gating config-id bench
 
 # a whole 2^16-point forward and inverse transform, outside the sign-off bench
 test-full: cases-full
@@ -243,7 +246,7 @@ signoff-function:
 		--out build/signoff/$(DESIGN).function
 
 # Everything that CI runs, in the order of its cost.
-ci: model-check unit-test x-check clock-gating signoff-function ci-flow
+ci: model-check unit-test x-check clock-gating config-id signoff-function ci-flow
 
 clean:
 	rm -rf $(BUILD)/*

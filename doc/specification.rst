@@ -313,6 +313,17 @@ In functional mode ``scan_en`` is 0. In scan shift both clocks run at 100 MHz,
 their own, so no chain crosses between clocks, and no chain ends on the first
 stage of a synchronizer.
 
+The chains are stitched twice. After global placement they follow the flops'
+places, so that placement sees their wires. Once the clock tree is built,
+they are stitched again by leaf clock net: each chain takes whole leaf nets
+in a serpentine over its strip, and neighbouring nets are swapped where that
+makes the hop between them run from the later net to the earlier one for
+little more wire. A hop inside one leaf net shares the whole clock path and
+keeps about 14 ps of hold slack at FF with no buffer, while a hop between
+two leaf nets must cover the skew between them. In release 1.2, stitched by
+place alone, 2,811 of the 4,840 hops between flops crossed leaf nets and the
+scan hops carried 3,434 hold buffers.
+
 Size
 ----
 
@@ -446,7 +457,7 @@ skew of at most 80 ps at every flop and SRAM clock pin.
 
 The global router keeps the nets above the leaves on M4 to M7, but routes each
 leaf net like a signal, mostly on M2 and M3 at two to three times the
-resistance of M5. Four steps after the tree builder keep the leaves short,
+resistance of M5. Five steps after the tree builder keep the leaves short,
 the insertion low and the SRAM pins early within the skew limit:
 
 - Every leaf buffer is moved to the median of its registers. The tree builder
@@ -467,6 +478,14 @@ the insertion low and the SRAM pins early within the skew limit:
   taken back by the least delay that brings it within 40 ps: its gate one or
   two sizes smaller, or one buffer at the gate's input. In release 1.2 the
   skew over flops and SRAM pins was 62.9 ps at SS.
+- The branches whose registers all sample input ports (the ingress sample
+  registers behind the copies of their gate) are balanced 25 ps ahead of the
+  latest register, near the mean arrival. The input ports
+  are timed from the mean arrival with a minimum delay of 0, so a sample
+  register that is clocked after the mean needs its lateness, its hold time
+  and the hold uncertainty in delay at its input. In release 1.2 these
+  registers sat 15 to 36 ps after the mean in the estimate. The clocks check
+  of sign-off allows port registers 50 ps either side of the mean.
 
 ``ring_clk`` enters on the west edge and reaches only the ring slice and its
 payload register, about 110 flops.

@@ -2,6 +2,7 @@
 source flow/settings.tcl
 source flow/checks.tcl
 source flow/reports.tcl
+source flow/scan.tcl
 
 # clock branches
 proc clock_driver {net} {
@@ -387,15 +388,26 @@ proc delay_branch {iterm cell} {
         -buffer_name $name -net_name ${name}_net
 }
 
+proc is_sram_branch {pins} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]]
+    return [[$inst getMaster] isBlock]
+}
+
 # The SRAM clock pins are balanced sram_lead ahead of the registers, which
 # gives the macro's 50 ps input hold room without buffers and starts the long
-# read paths early. Setup into the macros pays for it.
+# read paths early. Setup into the macros pays for it. Branches of
+# registers that sample input ports alone end port_lead ahead, since their
+# hold is timed from the mean arrival with no minimum input delay.
 proc branch_target {pins target} {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]]
-    if {[[$inst getMaster] isBlock]} {
+    if {[is_sram_branch $pins]} {
         return [expr {$target - $::sram_lead}]
     }
-    return $target
+    foreach pin $pins {
+        if {![dict exists $::port_flops [get_full_name [get_cells -of_objects $pin]]]} {
+            return $target
+        }
+    }
+    return [expr {$target - $::port_lead}]
 }
 
 # Routing brings the SRAM clock pins 6 to 27 ps earlier than the placement
@@ -403,14 +415,12 @@ proc branch_target {pins target} {
 # flop and SRAM pin is set by the earliest SRAM. An SRAM pin more than
 # max_lead ahead of the latest register is taken back by the least delay
 # that brings it within max_lead, so that it keeps as much of its hold room
-# as the bound allows. A single BUFx2 at the gate adds 35 to 37 ps, and with
-# it alone the SRAM pins of release 1.1 ended 9 to 31 ps ahead. The steps,
-# measured at three SRAM gates in the estimate at SS: the gate one or two
-# sizes smaller (about +3 and +7 ps, with 39 and 48 ps of slew at the SRAM
-# pin, against 34), or a buffer at the gate's input, from BUFx12f (+17 to
-# +19 ps) to BUFx2 (+35 to +37 ps), with the gate at its full size. Every
-# SRAM over the bound takes the next step together, and each stops at the
-# first step that brings it within the bound.
+# as the bound allows. The steps, measured at three SRAM gates in the
+# estimate at SS: the gate one or two sizes smaller (about +3 and +7 ps, with
+# 39 and 48 ps of slew at the SRAM pin, against 34), or a buffer at the
+# gate's input, from BUFx12f (+17 to +19 ps) to BUFx2 (+35 to +37 ps), with
+# the gate at its full size. Every SRAM over the bound takes the next step
+# together, and each stops at the first step that brings it within the bound.
 set sram_lead_steps {
     {ICGx8DC_ASAP7_75t_L {}}
     {ICGx6p67DC_ASAP7_75t_L {}}
@@ -443,11 +453,13 @@ proc set_sram_steps {steps} {
     global sram_lead_steps
     dict for {handle step} $steps {
         lassign [lindex $sram_lead_steps [expr {$step - 1}]] old_gate old_buffer
+        set gate [lindex $sram_lead_steps $step 0]
         if {$old_buffer ne ""} {
             undelay_branch $handle
         }
-        set gate [lindex $sram_lead_steps $step 0]
-        [$handle getInst] swapMaster [[ord::get_db] findMaster $gate]
+        if {$gate ne $old_gate} {
+            [$handle getInst] swapMaster [[ord::get_db] findMaster $gate]
+        }
     }
     estimate_parasitics -placement
     dict for {handle step} $steps {
@@ -461,41 +473,36 @@ proc set_sram_steps {steps} {
 
 proc limit_sram_lead {clock max_lead} {
     global sram_lead_steps
-    set srams {}
-    set handles {}
-    foreach {handle pins} [clock_branches $clock] {
-        if {[branch_target $pins 0.0] < 0.0} {
-            lappend srams $handle
-            dict set handles $handle 0
-            if {[[[$handle getInst] getMaster] getName] ne [lindex $sram_lead_steps 0 0]} {
-                error "limit_sram_lead: [pin_name $handle] is not a [lindex $sram_lead_steps 0 0]"
-            }
+    set steps {}
+    dict for {handle pins} [clock_branches $clock] {
+        if {![is_sram_branch $pins]} continue
+        if {[[[$handle getInst] getMaster] getName] ne [lindex $sram_lead_steps 0 0]} {
+            error "limit_sram_lead: [pin_name $handle] is not a [lindex $sram_lead_steps 0 0]"
         }
+        dict set steps $handle 0
     }
-    for {set pass 0} {$pass < [llength $sram_lead_steps]} {incr pass} {
+    while {[dict size $steps]} {
         set latest 0.0
-        set leads {}
+        set lasts {}
         dict for {handle pins} [clock_branches $clock] {
             set last [lindex [arrival_span $pins] 1]
-            if {$handle in $srams} {
-                if {[dict exists $handles $handle]} {
-                    dict set leads $handle $last
-                }
-            } else {
+            if {[dict exists $steps $handle]} {
+                dict set lasts $handle $last
+            } elseif {![is_sram_branch $pins]} {
                 set latest [expr {max($latest, $last)}]
             }
         }
         set changes {}
-        dict for {handle last} $leads {
+        dict for {handle last} $lasts {
             set lead [expr {$latest - $last}]
-            set step [dict get $handles $handle]
+            set step [dict get $steps $handle]
             if {$lead <= $max_lead} {
-                if {$pass > 0 && $step > 0} {
+                if {$step > 0} {
                     lassign [lindex $sram_lead_steps $step] gate buffer
                     puts [format "limit_sram_lead: %s %.1f ps ahead, step %d: gate %s, buffer %s" \
                         [pin_name $handle] $lead $step $gate [expr {$buffer eq "" ? "none" : $buffer}]]
                 }
-                dict unset handles $handle
+                dict unset steps $handle
                 continue
             }
             if {$step + 1 == [llength $sram_lead_steps]} {
@@ -505,13 +512,10 @@ proc limit_sram_lead {clock max_lead} {
                 puts [format "limit_sram_lead: %s %.1f ps ahead of the latest register at %.1f ps" \
                     [pin_name $handle] $lead $latest]
             }
-            incr step
-            dict set changes $handle $step
-            dict set handles $handle $step
+            dict set changes $handle [expr {$step + 1}]
+            dict set steps $handle [expr {$step + 1}]
         }
-        if {![llength $changes]} {
-            return
-        }
+        if {![dict size $changes]} break
         set_sram_steps $changes
     }
 }
@@ -540,13 +544,18 @@ proc balance_clock {clock tolerance delay_cell step report} {
     set ::advances {}
     set ::refused {}
     set target 0.0
+    set latest ""
     dict for {handle pins} [clock_branches $clock] {
         if {[branch_target $pins 0.0] < 0.0} continue
         set floor [expr {[lindex [arrival_span $pins] 1] - [padding_above $handle]}]
-        set target [expr {max($target, $floor)}]
+        if {$floor > $target} {
+            set target $floor
+            set latest [pin_name $handle]
+        }
     }
-    puts [format "balance_clock: %s branches to %.1f ps at their latest register" $clock $target]
-    for {set pass 0} {$pass < 30} {incr pass} {
+    puts [format "balance_clock: %s branches to %.1f ps at their latest register, set by %s" $clock $target $latest]
+    set passes 60
+    for {set pass 0} {$pass < $passes} {incr pass} {
         set branches [clock_branches $clock]
         set lateness {}
         set branch_lateness {}
@@ -598,6 +607,9 @@ proc balance_clock {clock tolerance delay_cell step report} {
         estimate_parasitics -placement
         if {![llength $early]} break
     }
+    if {$pass == $passes} {
+        puts "balance_clock: stopped after $passes passes"
+    }
     remove_unloaded_tree
     estimate_parasitics -placement
     limit_sram_lead $clock $::sram_max_lead
@@ -646,16 +658,49 @@ estimate_parasitics -placement
 # branch balancing
 # Paths into and out of the SRAMs have 146 ps or more of setup slack at SS,
 # so the limit on the lead is the skew over every flop and SRAM pin (80 ps).
-# The branches are balanced with a lead of 50 ps, which left the SRAM pins
-# 41 to 65 ps ahead of the latest register in the estimate and gave 82.2 ps
-# of skew after routing. The bound of 40 ps then takes each SRAM pin over
-# it back by the least step of delay that brings it within 40 ps. The SRAM
-# pins then end 32 to 40 ps ahead in the estimate, and the routed skew was
-# 62.9 ps at SS (47.5 ps with one BUFx2 at each gate, 8 to 32 ps ahead).
+# The SRAM branches are balanced with a lead of 50 ps, and each SRAM pin
+# more than 40 ps ahead is then taken back by the least graded step. The
+# balancing buffer adds 35 to 37 ps at an SRAM gate, too coarse for the
+# bound: with the SRAM branches left to the graded steps alone, they ended
+# up to 77 ps ahead, past the largest step. The routed skew at SS was
+# 62.9 ps with the SRAM pins 32 to 40 ps ahead in the estimate.
+# The input-port sample registers sat 15 to 36 ps after the mean arrival in
+# the estimate, so each needed that much hold delay at its port. Their
+# branches end 25 ps ahead of the latest register, near the mean, well
+# inside the 50 ps that port registers may lie from it. With 40 ps the
+# balancing had not ended after 14 minutes, since few nets of the tree are
+# that early.
 set sram_lead 50.0
 set sram_max_lead 40.0
+set port_lead 25.0
+set sampled_ports {}
+foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    if {$name ni $async_inputs && ![string match scan_* $name]} {
+        lappend sampled_ports $port
+    }
+}
+set port_flops {}
+foreach cell [get_cells -of_objects [get_pins [get_fanout -from $sampled_ports -endpoints_only -flat]]] {
+    dict set port_flops [get_full_name $cell] 1
+}
+puts "cts: [dict size $port_flops] registers sample input ports"
 balance_clock clk 12 BUFx2_ASAP7_75t_L 20 $build/reports/4_cts_branches.txt
 detailed_placement
+estimate_parasitics -placement
+
+# scan chains by leaf net
+set before [scan_hop_figures]
+restitch_scan $build/reports/scan_chains.txt
+estimate_parasitics -placement
+set after [scan_hop_figures]
+set handle [open $build/reports/4_cts_scan.txt w]
+puts $handle [format "%-22s %9s %9s %11s %13s %13s" stitch "same net" "between" "length um" "worst hold ps" "under 5 ps"]
+foreach {label figures} [list placement $before "clock leaf nets" $after] {
+    puts $handle [format "%-22s %9d %9d %11.0f %13.1f %13d" $label {*}$figures]
+}
+close $handle
+puts [exec cat $build/reports/4_cts_scan.txt]
 
 # The port budgets count from the registers' mean clock arrival, which the SDC
 # measures only once the tree is built.
