@@ -189,7 +189,7 @@ signoff: views
 	grep -E "^(PASS|FAIL|OPEN|N/A|SIGNOFF)" $(SIGNOFF_LOGS)/signoff.log; \
 	for check in $(FINAL_CHECKS); do \
 		echo "$$check: $(SIGNOFF_LOGS)/$$check.log"; \
-		$(MAKE) --no-print-directory $$check SCAN_DESIGN=$(BUILD)/6_final.odb \
+		$(MAKE) --no-print-directory $$check SCAN_DESIGN=$(BUILD)/6_final.odb SCAN_REPORT=$(BUILD)/reports/4_cts_scan_chains.txt \
 			CLOCK_TREE_ODB=$(BUILD)/6_final.odb CLOCK_TREE_SPEF=$(BUILD)/6_final_ss.spef \
 			SLVT_DESIGN=$(BUILD)/6_final.odb FINAL_GDS=$(BUILD)/6_final.gds OUTLINE_ODB=$(BUILD)/6_final.odb \
 			> $(SIGNOFF_LOGS)/$$check.log 2>&1 || failed="$$failed $$check"; \

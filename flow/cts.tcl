@@ -691,7 +691,7 @@ estimate_parasitics -placement
 
 # scan chains by leaf net
 set before [scan_hop_figures]
-restitch_scan $build/reports/scan_chains.txt
+restitch_scan $build/reports/4_cts_scan_chains.txt
 estimate_parasitics -placement
 set after [scan_hop_figures]
 set handle [open $build/reports/4_cts_scan.txt w]

@@ -18,6 +18,77 @@ foreach corner $corners {
     read_spef -corner $corner $build/5_route_$corner.spef
 }
 
+# Clock pins over the bar
+# Sign-off holds every clock pin to 60 ps at TT. This session times SS and
+# FF, where a clock pin reads about 10% over TT, and a leaf net that routing
+# takes along M2 can pass the bar with no other fault (61.2 ps at TT in a
+# release 1.3 build, on a net that routed at 36.7 ps in release 1.2). Such
+# a net gets a copy of its driver for the half of its loads farther from it.
+set clock_pin_slew 60.0
+proc slow_leaf_nets {} {
+    set nets {}
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+        if {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) > $::clock_pin_slew} {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            dict set nets [[$inst findITerm [get_property $pin lib_pin_name]] getNet] 1
+        }
+    }
+    return [dict keys $nets]
+}
+
+proc split_leaf_net {net} {
+    set block [ord::get_db_block]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } else {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || [llength $loads] < 2} {
+        return 0
+    }
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} {
+        return 0
+    }
+    set xs [lsort -integer [lmap load $loads {lindex [[$load getInst] getLocation] 0}]]
+    set ys [lsort -integer [lmap load $loads {lindex [[$load getInst] getLocation] 1}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set keyed [lmap load $loads {list [lindex [[$load getInst] getLocation] $axis] $load}]
+    set sorted [lmap pair [lsort -integer -index 0 $keyed] {lindex $pair 1}]
+    set middle [expr {[llength $sorted] / 2}]
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set far ""
+    set far_distance -1
+    foreach half [list [lrange $sorted 0 [expr {$middle - 1}]] [lrange $sorted $middle end]] {
+        set hx [lindex [lsort -integer [lmap load $half {lindex [[$load getInst] getLocation] 0}]] [expr {[llength $half] / 2}]]
+        set hy [lindex [lsort -integer [lmap load $half {lindex [[$load getInst] getLocation] 1}]] [expr {[llength $half] / 2}]]
+        set distance [expr {abs($hx - $buffer_x) + abs($hy - $buffer_y)}]
+        if {$distance > $far_distance} {
+            set far $half
+            set far_distance $distance
+            set far_location [list $hx $hy]
+        }
+    }
+    set name "[$buffer getName]_split"
+    set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+    [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+    set output [odb::dbNet_create $block "[$net getName]_split"]
+    $output setSigType CLOCK
+    [$copy findITerm Y] connect $output
+    foreach load $far {
+        $load disconnect
+        $load connect $output
+    }
+    $copy setLocation {*}$far_location
+    $copy setPlacementStatus PLACED
+    puts "eco: [$net getName] split, [llength $far] of [llength $loads] clock pins to $name"
+    return 1
+}
+
 proc misses {} {
     set counts {}
     foreach corner $::corners {
@@ -26,6 +97,7 @@ proc misses {} {
         lappend counts [format "%s setup %.1f hold %.1f" $corner $setup $hold]
     }
     lappend counts "slew [sta::max_slew_violation_count] cap [sta::max_capacitance_violation_count]"
+    lappend counts "slow leaf nets [llength [slow_leaf_nets]]"
     return [join $counts ", "]
 }
 
@@ -41,7 +113,8 @@ proc shortfall {} {
 }
 
 proc needs_repair {} {
-    return [expr {[shortfall] < 0 || [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
+    return [expr {[shortfall] < 0 || [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0
+        || [llength [slow_leaf_nets]] > 0}]
 }
 
 report_corners $build/reports/5_2_eco_before.txt $corners
@@ -147,6 +220,7 @@ set kept routed
 set best_round 0
 set best_shortfall $shortfall_before
 set best_slews $slews_before
+set best_slow [llength [slow_leaf_nets]]
 set untouched ""
 set rounds 0
 set max_rounds 3
@@ -196,6 +270,9 @@ while {$rounds < $max_rounds && [needs_repair]} {
         }
     }
     repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -verbose
+    foreach net [slow_leaf_nets] {
+        split_leaf_net $net
+    }
 
     # Only new and resized cells move in legalization.
     set locked {}
@@ -354,12 +431,15 @@ while {$rounds < $max_rounds && [needs_repair]} {
     }
     set round_after [misses]
     puts "eco: round $rounds after, $round_after"
+    set slow [llength [slow_leaf_nets]]
     set better [expr {[shortfall] > $best_shortfall
-        || ([shortfall] == $best_shortfall && [sta::max_slew_violation_count] < $best_slews)}]
+        || ([shortfall] == $best_shortfall && [sta::max_slew_violation_count] < $best_slews)
+        || ([shortfall] == $best_shortfall && [sta::max_slew_violation_count] == $best_slews && $slow < $best_slow)}]
     if {!$better} break
     set best_round $rounds
     set best_shortfall [shortfall]
     set best_slews [sta::max_slew_violation_count]
+    set best_slow $slow
     set after $round_after
     set kept "repaired in round $rounds"
     set holds_kept [hold_buffers]

@@ -14,6 +14,8 @@ UTILIZATION_PLACED     ?= $(CHECK_BUILD)/3_place.odb
 UTILIZATION_SYNTH_STAT ?= $(CHECK_BUILD)/reports/synth_stat.txt
 FINAL_GDS              ?= $(CHECK_BUILD)/6_final.gds
 SCAN_DESIGN            ?= $(CHECK_BUILD)/3_place.odb
+# the chains as stitched after global placement; the tree stage stitches them again
+SCAN_REPORT            ?= $(CHECK_BUILD)/reports/scan_chains.txt
 OUTLINE_ODB            ?= $(CHECK_BUILD)/2_floorplan.odb
 OUTLINE_NETLIST        ?= $(CHECK_BUILD)/1_synth.v
 
@@ -48,7 +50,7 @@ check_gds_layers:
 	$(CHECK_PYTHON) scripts/check_gds_layers.py $(FINAL_GDS)
 
 check_scan:
-	tests/scan/run.sh $(SCAN_DESIGN)
+	SCAN_REPORT=$(SCAN_REPORT) tests/scan/run.sh $(SCAN_DESIGN)
 
 check_outline:
 	OUTLINE_ODB=$(OUTLINE_ODB) SYNTH_NETLIST=$(OUTLINE_NETLIST) $(CHECK_OPENROAD) scripts/check_outline.tcl
