@@ -421,6 +421,121 @@ The figures are in ``runs/clock_tree_1_1.rst``,
        groups.
      - the scan hop table in ``runs/sram_lead_steps.rst``
 
+Cases from the release 1.2 reading
+----------------------------------
+
+Release 1.2 was rebuilt from an empty build folder and read again for costs
+and faults that a reader of the hand-off would find. The figures are in
+``runs/dev_1_3.rst``, ``runs/tree_slew_1_3.rst`` and
+``runs/release_1_3.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 27 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - The chains were stitched by place before the tree existed, so 2,811
+       of 4,840 hops between flops joined two leaf nets and had to cover
+       the skew between them: 3,434 of the 4,807 hold buffers sat on scan
+       hops.
+     - moderate
+     - The tree stage stitches the chains again by leaf net, in a
+       serpentine of whole leaf nets over each strip, with neighbouring nets
+       swapped where that makes a hop run from the later net to the earlier
+       one. Hops between leaf nets fall to 509. Release 1.3 has 619 hold buffers on scan hops,
+       against an aim of 500, part of them from the extra margin of R2-3.
+     - ``reports/4_cts_scan.txt``; ``check_scan`` on all eight chains; hold
+       buffer report by class
+   * - R2-2
+     - The input-port sample registers were clocked 15 to 36 ps after the
+       mean arrival that times their ports, and the route stage's extra
+       hold margin sat on their clock pins, so it reached the scan hops into
+       them too: 563 hold buffers on port paths.
+     - minor
+     - Their branches are balanced 25 ps ahead of the latest register, near
+       the mean. The route stage's extra margin goes on the input ports as a
+       minimum input delay 14 ps lower while the repair runs, and stays on
+       the SRAM clock pins. The tree stage's port buffers fell from 387 to 237,
+       but the route stage's repair put them back: 562 in release 1.3,
+       against an aim of 474. On global route at FF the sample branch still
+       ends about 8 ps after the register that times the ports, and the
+       derates act on the 130 ps of tree that the two do not share. A
+       larger sample gate (an ``ICGx1`` with 50 ps of delay) is the next
+       step.
+     - ``clocks`` check (port registers within 50 ps of the mean); hold
+       buffer report by class
+   * - R2-3
+     - Two scan inputs of ``u_port_out.reorder_data`` missed hold at FF by
+       5.1 and 1.1 ps on the routed and extracted database, and only the
+       eco stage mended them. Hops between leaf nets lost up to 18 ps from
+       global route to extraction, hops inside one leaf net 12 ps at most.
+     - minor
+     - While the route stage repairs hold, the flops at the end of a hop
+       between leaf nets carry 8 ps more hold uncertainty. Hold at FF on the routed and extracted database is
+       +3.9 ps before the eco stage runs.
+     - ``reports/5_2_eco_before.txt``; the ``slack`` check
+   * - R2-4
+     - The constraints put no transition limit on the clock tree. The worst
+       tree pin had 100.7 ps at SS, and 16 pins were over 75 ps, at the
+       far loads of five upper nets with 140 to 195 um of wire.
+     - minor
+     - Open. ``check_clock_tree`` now reads a clock-path limit from the
+       timer and fails at any tree pin over it, at every corner and mode,
+       and failed on the release 1.2 layout with a limit of 75 ps. Repairs
+       in the tree stage either raised the insertion past 350 ps or
+       unsettled the balancing (``runs/tree_slew_1_3.rst``), so the limit
+       is not set yet.
+     - ``check_clock_tree``
+   * - R2-5
+     - Power was one figure, with no split by kind of cell.
+     - minor
+     - ``make power_breakdown`` gives the workload power at TT by clock
+       tree, registers, hold buffers, other logic and macros, with the cell
+       area, and runs in ``make signoff``.
+     - the release record's power table
+   * - R2-6
+     - The mutant that inverts the activation condition for ``config_id``
+       alone survived every run.
+     - minor
+     - A directed test (``make config-id``) changes ``config_id`` alone and
+       checks commands quoting the new and the old identifier. It passes,
+       and it does not kill the mutant: the mutated register takes the
+       pending identifier early, but a command is checked only once
+       ``config_busy`` is low, by which time both registers hold the same
+       value. The mutant is listed as equivalent at the ports, which rests
+       on that reasoning and on sign-off's bounded check, not on a proof.
+     - ``tests/config_id``
+   * - R2-7
+     - Several scripts did work twice: the legalize and reroute sequence in
+       the route stage, extraction in two places, the eco route script in
+       a string, two full global routes in each eco round, the input ports
+       named by hand, the benches' setup, and a hold-buffer report that
+       searched paths for every buffer (about 3 minutes a stage).
+     - minor
+     - Each is mended without a change of result, except that the eco
+       round's second global route is now incremental. The SRAM branches
+       are still balanced 50 ps ahead and then taken back to 40 ps, since
+       with the graded steps alone they ended up to 77 ps ahead, past the
+       largest step.
+     - the stage logs; ``runs/dev_1_3.rst``
+   * - R2-8
+     - In the development build of release 1.3 one leaf net of
+       ``u_lanenet_out.lane_output[1]`` was routed mostly on M2 (100 of 157
+       segments, against 64 of 132 in release 1.2) and three of its clock
+       pins read 61.2 ps at TT against sign-off's 60 ps. The tree stage's
+       global-route estimate read 34.8 ps for the worst clock pin, so only
+       the routed database shows it. Upsizing the driver gave 0.6 ps.
+     - serious
+     - The eco stage finds leaf nets with a clock pin over 60 ps at SS on
+       the extracted parasitics and gives each a copy of its driver for the
+       farther half of its loads, then routes the changed nets.
+     - sign-off's ``clocks`` check; ``reports/5_2_eco_checks.txt``
+
 Checks that held
 ----------------
 

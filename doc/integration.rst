@@ -14,8 +14,8 @@ Floorplan and Clocking).
 
 Every figure below is read from one layout unless it names another run.
 The figures come from ``make integration-figures`` and the sign-off command on
-the final database of the release 1.2 run, ``make signoff`` at commit
-``770eab7`` (``runs/release_1_2.rst``).
+the final database of the release 1.3 run, ``make signoff`` at commit
+``210ade6`` (``runs/release_1_3.rst``).
 
 ``make integration-figures`` writes a layout report and a timing report for
 each corner into ``build/oxt_ntt/reports`` (``integration_layout.txt``,
@@ -44,8 +44,8 @@ Block
        15.12 um above the south core edge, six twiddle SRAMs against the north
        core edge
    * - Cells
-     - ASAP7 7.5-track, all LVT. 70,254 standard cells, 7,114 taps and end
-       cells and 638,941 fillers (layout report).
+     - ASAP7 7.5-track, all LVT. 67,515 standard cells, 7,114 taps and end
+       cells and 645,590 fillers (layout report).
    * - Supplies
      - ``VDD`` and ``VSS``, pins on M7 at the north and south edges only
 
@@ -179,7 +179,7 @@ smaller ``ICGx6p67DC``, and each of the other twelve has one delay buffer
 the latest register to 40 ps in the tree stage's estimate. The tree was
 built to an insertion of at most 350 ps and a skew of at most 80 ps at every
 flop and SRAM clock pin, and ``check_clock_tree`` passes both at every corner.
-At SS the clock pins lie between 266.3 and 329.2 ps, a skew of 62.9 ps. The
+At SS the clock pins lie between 266.5 and 334.2 ps, a skew of 67.7 ps. The
 earliest is an SRAM pin (``u_twiddle.u_flo1``) and the latest a register.
 
 The top balances its own registers and the scratchpad's to the block's
@@ -204,65 +204,65 @@ kit has one set of extraction rules.
      - ``clk``
      - registers
      - 4,757
-     - 303.7
-     - 278.2
-     - 329.2
+     - 300.6
+     - 271.0
+     - 334.2
    * - SS
      - ``clk``
      - SRAMs
      - 14
-     - 279.3
-     - 266.3
-     - 291.2
+     - 277.8
+     - 266.5
+     - 290.9
    * - SS
      - ``ring_clk``
      - registers
      - 110
-     - 94.0
-     - 91.3
-     - 98.2
+     - 94.2
+     - 91.5
+     - 98.8
    * - TT
      - ``clk``
      - registers
      - 4,757
-     - 233.8
-     - 208.9
-     - 261.6
+     - 230.9
+     - 205.9
+     - 261.7
    * - TT
      - ``clk``
      - SRAMs
      - 14
-     - 214.3
-     - 203.5
-     - 224.1
+     - 213.3
+     - 203.6
+     - 224.0
    * - TT
      - ``ring_clk``
      - registers
      - 110
-     - 69.6
-     - 67.0
-     - 73.9
+     - 69.7
+     - 66.9
+     - 74.3
    * - FF
      - ``clk``
      - registers
      - 4,757
-     - 195.5
-     - 171.3
-     - 224.6
+     - 192.8
+     - 170.3
+     - 221.7
    * - FF
      - ``clk``
      - SRAMs
      - 14
-     - 178.3
-     - 169.3
-     - 187.2
+     - 177.6
+     - 169.2
+     - 187.3
    * - FF
      - ``ring_clk``
      - registers
      - 110
-     - 57.2
-     - 54.5
-     - 61.5
+     - 57.3
+     - 54.3
+     - 61.7
 
 The port budgets count from the block's mean register arrival at each corner.
 Each register's arrival is taken midway between early and late, and the mean
@@ -278,14 +278,14 @@ reports.
      - ``clk`` mean arrival (ps)
      - ``ring_clk`` mean arrival (ps)
    * - SS
-     - 278.5
-     - 86.2
+     - 275.6
+     - 86.4
    * - TT
-     - 214.9
-     - 63.8
+     - 212.3
+     - 63.9
    * - FF
-     - 180.0
-     - 52.6
+     - 177.6
+     - 52.7
 
 ``clk`` is timed with a ``BUFx4_ASAP7_75t_R`` driving the port, like every
 input, so the top must drive the pin at least that strongly for these
@@ -384,69 +384,69 @@ hold slack at an input is a minimum delay that the top must add.
      - Hold at TT (ps)
      - Hold at FF (ps)
    * - ingress in (``in_valid``, ``in_data``)
-     - 283.6
-     - 18.3
-     - 14.5
-     - 8.5
+     - 265.0
+     - 35.3
+     - 25.5
+     - 13.6
    * - ingress out (``in_ready``, ``in_tile``)
-     - 209.4
-     - 205.8
-     - 140.0
-     - 99.7
+     - 230.4
+     - 200.4
+     - 135.9
+     - 95.7
    * - egress out (``out_valid``, ``out_data``, ``out_tile``)
-     - 266.1
-     - 81.0
-     - 52.7
-     - 36.4
+     - 251.0
+     - 90.9
+     - 60.3
+     - 41.3
    * - egress in (``out_ready``)
-     - 24.7
-     - 37.9
-     - 25.1
-     - 15.1
+     - 33.1
+     - 47.8
+     - 26.1
+     - 14.6
    * - command in
-     - 184.7
-     - 38.6
-     - 24.4
-     - 12.3
+     - 169.9
+     - 60.4
+     - 40.0
+     - 24.3
    * - command out
-     - 313.8
-     - 101.1
-     - 66.6
-     - 47.4
+     - 311.6
+     - 103.6
+     - 69.1
+     - 48.6
    * - ring in (``ring_in_valid``, ``ring_in_data``)
-     - 5,583.2
-     - 58.3
-     - 35.6
-     - 22.0
+     - 5,586.5
+     - 54.0
+     - 34.2
+     - 21.1
    * - ring in, ready out (``ring_in_ready``)
-     - 5,768.3
-     - 158.1
-     - 108.0
-     - 78.6
+     - 5,766.4
+     - 160.5
+     - 109.5
+     - 79.7
    * - ring out (``ring_out_valid``, ``ring_out_data``)
-     - 5,792.6
-     - 111.8
-     - 76.4
-     - 55.8
+     - 5,795.2
+     - 115.3
+     - 78.6
+     - 57.3
    * - ring out, ready in (``ring_out_ready``)
-     - 5,692.7
-     - 63.8
-     - 39.6
-     - 25.3
+     - 5,690.2
+     - 64.3
+     - 39.9
+     - 25.7
    * - scan in (``scan_in``)
-     - 349.9
-     - 42.6
-     - 28.5
-     - 15.7
+     - 339.7
+     - 21.7
+     - 17.0
+     - 12.2
    * - scan out (``scan_out``)
-     - 232.9
-     - 113.3
-     - 77.7
-     - 57.2
+     - 202.4
+     - 121.4
+     - 82.2
+     - 59.0
 
-Every interface meets hold at every corner. The smallest hold slack is 8.5 ps,
-on ``in_valid`` and ``in_data`` at FF, so the top needs no minimum delay at any
-input. ``out_ready`` has the least setup slack of any port, 24.7 ps at SS on
+Every interface meets hold at every corner. The smallest hold slack is 12.2 ps,
+on ``scan_in`` at FF, so the top needs no minimum delay at any input.
+``out_ready`` has the least setup slack of any port, 33.1 ps at SS on
 its path into the egress port's beat counter, so its 450 ps budget is close to
 a hard limit.
 
@@ -455,13 +455,13 @@ these rules. With the two units' clocks balanced, such a path holds whenever
 both hold slacks are positive. Its wire may take up to the sender's output
 slack plus the receiver's input slack less 1,970 ps, which is the 10 ns period
 less both 4 ns budgets, with the 30 ps uncertainty that both slacks count
-added back once. With the slacks at SS that leaves at least 9,405 ps for the
+added back once. With the slacks at SS that leaves at least 9,411 ps for the
 wire, far more than any route between neighbours needs.
 
 Power
 -----
 
-The block draws 79.2 mW at TT on the testbench's workload run, a table load
+The block draws 79.0 mW at TT on the testbench's workload run, a table load
 followed by a column pass and a row pass of four tiles each with the largest
 modulus (q = 268042241, g = 3). The figure is the sign-off command's power
 check on the final netlist, with activity from that run at 1.0 GHz and
@@ -470,10 +470,10 @@ workload. The sign-off command adds the planned 2.5 mW to each SRAM on top of
 the typical view's own figure (see `Estimates`_).
 
 The static drop at that power, with the rails fed only at the M7 pins on the
-north and south edges, is 2.35% of the supply on ``VDD`` and 2.29% on
+north and south edges, is 2.32% of the supply on ``VDD`` and 2.30% on
 ``VSS`` in the sign-off command's IR check. Against a rail budget of 3% from
-the chip's supply to the cells, this leaves 0.65% on ``VDD`` and 0.71% on
-``VSS`` for the chip's grid up to the unit's pins, or 4.5 mV and 5.0 mV at the
+the chip's supply to the cells, this leaves 0.68% on ``VDD`` and 0.70% on
+``VSS`` for the chip's grid up to the unit's pins, or 4.8 mV and 4.9 mV at the
 TT supply of 0.70 V.
 
 .. list-table::
@@ -484,16 +484,16 @@ TT supply of 0.70 V.
      - Sign-off command
      - Final stage
    * - Power
-     - 79.2 mW, TT, workload
-     - 71.3 mW, SS, flat 25%
+     - 79.0 mW, TT, workload
+     - 70.9 mW, SS, flat 25%
    * - Static drop on ``VDD``
-     - 2.35% (16.5 mV)
-     - 3.57%
+     - 2.32% (16.2 mV)
+     - 3.52%
    * - Static drop on ``VSS``
-     - 2.29% (16.0 mV)
+     - 2.30% (16.1 mV)
      - 3.35%
    * - Left for the chip's grid, ``VDD`` and ``VSS``
-     - 0.65% and 0.71%
+     - 0.68% and 0.70%
      - none
 
 The final stage of the flow makes its own estimate at SS (0.63 V), with every
@@ -507,15 +507,22 @@ Scan
 ----
 
 Every flop is an ``SDFHx1`` scan flop, and eight chains run from ``scan_in[k]``
-to ``scan_out[k]``. Chains 0 to 6 hold the ``clk`` flops, split by height into
-seven strips of equal count with chain 0 the southernmost. Each strip is
-stitched as a serpentine over four bands, west to east and back, so every chain
-starts and ends near the west edge, where its ports are. Chain 7 holds the
-``ring_clk`` flops alone, so no chain crosses between the clocks, and no chain
-ends on the first stage of a synchronizer. ``SDFHx1`` has only a ``QN``
-output, so every flop inverts, and a chain with an odd number of flops inverts
-from its input to its output. The lengths are read from the chain table of the
-layout report.
+to ``scan_out[k]``. Chains 0 to 6 hold the ``clk`` flops and chain 7 holds the
+``ring_clk`` flops alone, so no chain crosses between the clocks. The chains
+are stitched by place after global placement and stitched again by leaf clock
+net after the clock tree, because a hop between two flops on one leaf net
+shares their whole clock path and needs no hold buffer. For the second stitch
+the ``clk`` leaf nets are sorted by height and cut into seven strips of whole
+leaf nets, with chain 0 the southernmost. Each chain takes the leaf nets of its
+strip in a serpentine over four bands, west to east and back, so every chain
+starts and ends in the western part of the block, where its ports are. Chain 7
+takes the ring domain's leaf nets in the same way over two bands. Since a
+chain takes whole leaf nets, the chains differ in length, and since the flops
+of a leaf net spread beyond the height of its strip, the chains' heights
+overlap. No chain ends on the first stage of a synchronizer. ``SDFHx1`` has
+only a ``QN`` output, so every flop inverts, and a chain with an odd number of
+flops inverts from its input to its output. The lengths are read from the
+chain table of the layout report.
 
 .. list-table::
    :header-rows: 1
@@ -530,45 +537,45 @@ layout report.
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - ``clk``
-     - 679
+     - 687
      - yes
-     - 2.70 to 12.96
+     - 2.70 to 15.66
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - ``clk``
-     - 680
-     - no
-     - 12.42 to 35.91
+     - 673
+     - yes
+     - 4.05 to 38.61
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - ``clk``
-     - 679
+     - 681
      - yes
-     - 35.64 to 61.29
+     - 33.21 to 62.64
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - ``clk``
      - 680
      - no
-     - 59.94 to 78.57
+     - 52.65 to 83.97
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - ``clk``
-     - 679
-     - yes
-     - 78.03 to 95.58
+     - 678
+     - no
+     - 65.88 to 105.03
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
      - ``clk``
-     - 680
+     - 682
      - no
-     - 95.04 to 110.70
+     - 79.65 to 118.26
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - ``clk``
-     - 680
+     - 676
      - no
-     - 110.16 to 151.20
+     - 106.11 to 151.20
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``ring_clk``
@@ -649,10 +656,10 @@ macro's timing or power is therefore an estimate:
    * - SRAM-path slack at SS and FF
      - The typical view is read at both corners, with a 10% derate on the
        macro (0.90 early, 1.10 late) in place of the 5% on cells. The
-       figures are in the SRAM rows of each timing report: 138.1 ps of setup
-       at SS into the SRAM inputs and 11.7 ps of hold at FF on
-       ``u_twiddle.u_flo0`` (pin ``wd_in[49]``). The block's worst hold path
-       at FF (4.7 ps) is not an SRAM path.
+       figures are in the SRAM rows of each timing report: 138.0 ps of setup
+       at SS into the SRAM inputs and 8.9 ps of hold at FF on
+       ``u_twiddle.u_flo0`` (pin ``wd_in[0]``). The block's worst hold path
+       at FF (5.1 ps) is not an SRAM path.
    * - Macro power
      - The planned 2.5 mW per macro at 1.0 GHz, added by the sign-off power
        check to what the typical view gives
@@ -729,11 +736,11 @@ abstract and Liberty models built there are identical to the copies kept in
        ``ring_in_data``, ``scan_in``, ``out_data`` and ``ring_out_data``, and on
        ``in_ready``, ``cmd_ready`` and ``cmd_done``
      - pass: clock to output within +2.27 ps at SS (``out_data[0]``) and
-       +0.84 ps at FF (``ring_out_data[0]``), setup and hold within 0.01 ps
+       +0.83 ps at FF (``out_data[55]``), setup and hold within 0.01 ps
    * - ``check_views_annotation``
      - The netlist with each corner's SPEF: every net annotated, none in part,
        and no warning from the SPEF reader
-     - pass at SS and FF: 70,993 nets, none unannotated, 471 open outputs
+     - pass at SS and FF: 68,254 nets, none unannotated, 473 open outputs
        aside
    * - ``check_handoff_gds``
      - No shape on V7, M8, V8 or M9 in the hand-off GDS
@@ -750,5 +757,5 @@ The timing model check states its tolerances as follows:
 A model's hold requirement within 0.01 ps below the block's is taken as
 rounding.
 
-The block is signed off. The release run ended in ``SIGNOFF PASS``, and the
-README (Oxtongue-NTT, section Status) gives its figures against the targets.
+The verdict of the release run is given in the release note
+(``doc/release_1_3.rst``).

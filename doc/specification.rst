@@ -487,5 +487,12 @@ the insertion low and the SRAM pins early within the skew limit:
   registers sat 15 to 36 ps after the mean in the estimate. The clocks check
   of sign-off allows port registers 50 ps either side of the mean.
 
+The routed leaf nets are checked once more in the eco stage. A leaf net with
+a clock pin over 60 ps at SS on the extracted parasitics gets a copy of its
+driver for the farther half of its loads, since the global-route estimate
+of the tree stage can miss a leaf net that detailed routing takes along M2.
+In release 1.3 one net of ``u_lanenet_out.lane_output[1]`` was split so,
+from 61.2 ps at TT.
+
 ``ring_clk`` enters on the west edge and reaches only the ring slice and its
 payload register, about 110 flops.

@@ -188,3 +188,30 @@ therefore estimates.
      - 0
      - 8,564
      - ``release_1_2.rst``
+   * - tree-slew
+     - tree stage, three trees
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - ``tree_slew_1_3.rst``
+   * - dev-1.3
+     - routed, eco, views, sign-off
+     - +22.3
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 8,363
+     - ``dev_1_3.rst``
+   * - release-1.3
+     - routed, GDS, sign-off
+     - +22.3
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - 8,363
+     - ``release_1_3.rst``
