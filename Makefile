@@ -217,7 +217,7 @@ include scripts/checks.mk
 include scripts/integration.mk
 include scripts/views.mk
 
-.PHONY: test test-full unit-test x-check clock-gating config-id bench signoff-function ci
+.PHONY: test test-full unit-test x-check clock-gating config-id ring-core-reset egress-first bench signoff-function ci
 
 unit-test:
 	bash tests/unit/run.sh
@@ -231,10 +231,16 @@ clock-gating:
 config-id:
 	bash tests/config_id/run.sh
 
+egress-first:
+	bash tests/egress_first/run.sh
+
+ring-core-reset:
+	bash tests/ring_core_reset/run.sh
+
 bench:
 	bash tb/run.sh
 
-test: model-check unit-test x-check clock-gating config-id bench
+test: model-check unit-test x-check clock-gating config-id ring-core-reset egress-first bench
 
 # a whole 2^16-point forward and inverse transform, outside the sign-off bench
 test-full: cases-full
@@ -246,7 +252,7 @@ signoff-function:
 		--out build/signoff/$(DESIGN).function
 
 # Everything that CI runs, in the order of its cost.
-ci: model-check unit-test x-check clock-gating config-id signoff-function ci-flow
+ci: model-check unit-test x-check clock-gating config-id ring-core-reset egress-first signoff-function ci-flow
 
 clean:
 	rm -rf $(BUILD)/*

@@ -9,9 +9,9 @@ and the modulus and the transform mode arrive over the configuration ring. This
 document gives everything that can be seen at the ports, which is enough to build
 a scratchpad, a sequencer or a testbench against the unit.
 
-All ports except the ring ports and ``ring_rst_n`` belong to the core clock
-``clk``. Every input is sampled by a register and every output comes straight
-from a register.
+The ring ports, ``ring_rst_n``, ``scan_in[7]`` and ``scan_out[7]`` belong to
+``ring_clk``, ``scan_en`` to both clocks, and every other port to ``clk``. Every
+output comes straight from a register.
 
 Ports
 -----
@@ -200,11 +200,17 @@ A command is refused when any of these holds when it starts:
 #. A pass finds the tables not loaded for the active modulus.
 
 A refused command transfers nothing and ends with ``cmd_done`` and
-``cmd_error`` both high. Counted from the later of its acceptance and the
-previous ``cmd_done``, this takes at most 8 cycles, or at most 28 when a new
-configuration becomes active first (activation and the 17-cycle g^-1 loop).
-The next command then starts as usual. ``in_ready`` is low whenever no command
+``cmd_error`` both high. Counted in ``clk`` cycles from the edge that accepts
+it, or from the edge that raises the previous ``cmd_done`` if that is later, to
+the edge that raises its own ``cmd_done``, this takes at most 8 cycles, plus 20
+for each configuration that becomes active before it starts or is still in its
+g^-1 loop. The next command then starts as usual. ``in_ready`` is low whenever no command
 is waiting for ingress beats.
+
+``cmd_done`` rises at most 8 cycles after the last ingress beat of a load or
+the last egress beat of a pass. ``in_ready`` for a command's first beat rises
+at most 8 cycles after the later of its acceptance and the previous
+``cmd_done``, plus 20 for each configuration that becomes active first.
 
 Load tables
 ~~~~~~~~~~~
@@ -235,7 +241,8 @@ the power psi^e holds psi^e * 2^34 mod q. Every entry must be canonical.
 
 ``rev_s(j)`` reverses the ``s`` low bits of ``j``. A load leaves the tables valid
 for the active modulus. They stay valid until a configuration with a different
-modulus or recipe becomes active, or the core is reset.
+modulus or recipe field (any of its 18 bits) becomes active, or the core is
+reset.
 
 Column pass and row pass
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -325,15 +332,17 @@ the order above and must not assume that tiles arrive in increasing order.
 
 Egress of tile ``t`` and ingress of tile ``t + 2`` share one buffer bank, so the
 unit sends all 512 beats of a tile before it raises ``in_ready`` for the next
-tile but one. Ingress of the first tile of a pass starts after the previous
-command has ended. A slow scratchpad delays the start of the next tile's
-transform, never the transform in progress.
+tile but one. The egress of a tile starts when its transform ends, whatever the
+ingress of the next tile does. Ingress of the first tile of a pass starts after
+the previous command has ended. A slow scratchpad delays the start of the next
+tile's transform, never the transform in progress.
 
 Configuration
 -------------
 
 The ring carries frames of eleven bytes through every unit of the cluster. The
-unit passes every byte on to ``ring_out`` after one or two ring cycles, and takes
+unit puts every byte on ``ring_out`` at the ring edge that takes it when
+``ring_out`` is free, and otherwise right behind the byte ahead of it, and takes
 the frames that are addressed to it. Byte 0 is the header, bytes 1 to 10 the
 payload, least significant byte first.
 
@@ -378,9 +387,12 @@ payload, least significant byte first.
      - reserved
      - Must be zero
 
-A taken frame becomes the unit's pending configuration a few core cycles after its
-last byte. Pending becomes active when no command is running, before the next
-command starts, so a command never sees the configuration change under it. If
+Outside a core reset, a taken frame becomes the unit's pending configuration
+within four ``clk`` cycles of the ring edge that takes its last byte. Pending
+becomes active when no command is running, before the next command starts, so a
+command never sees the configuration change under it. This holds during a g^-1
+loop too, which then starts again, so a waiting command starts with the last
+frame that became pending before it started. If
 several frames arrive during one command, the last one wins. A configuration is
 valid when q mod 2^17 = 1, every enabled digit has a shift of at most 11, the
 recipe's value equals q >> 17 and is at least 1, g is odd, and the reserved bits
@@ -389,10 +401,11 @@ q. An invalid configuration, once active, makes every later command fail until a
 valid one arrives.
 
 The first payload byte of a taken frame is held (``ring_in_ready`` low) while the
-previous update is still crossing into the core. With both clocks running, a
-frame that follows straight after another for the same unit is held for about
-five ring cycles, and longer while the core is in reset. Frames for other units
-are never held for this reason.
+previous update is still crossing into the core, for at most seven ring cycles.
+It is not held while the core is in reset, nor while an earlier frame for the
+unit waits to cross (see `Resets`_). Frames for other units are never held for
+this reason. Apart from this hold and reset, ``ring_in_ready`` is low only while
+a byte waits behind a ``ring_out`` byte that the next unit has not taken.
 
 Resets
 ------
@@ -421,23 +434,36 @@ minimum length.
 
 A reset of one domain alone leaves the other running. When both domains are
 reset together, an update that was still crossing may be taken or lost, so the
-sender must send the configuration again after such a reset. After a core reset alone
-the configuration is invalid, so commands fail until the next update arrives,
-and a frame that was already waiting to cross is taken as that update. A ring
-reset alone drops the frame in progress and the bytes in the slice, and starts
-the next byte as a header. It never makes a new configuration, and an update
-that the core has already taken stays taken.
+sender must send the configuration again after such a reset.
+
+After a core reset alone the configuration is invalid, so commands fail until
+the next update arrives. While the core is in reset the ring keeps its normal
+rate, and frames for the unit are taken without being held. The frame whose
+crossing the core had not acknowledged when the reset began, or else the first
+frame for the unit that ends during the reset, crosses after the reset. Each
+later frame for the unit that ends during the reset waits inside the unit in
+place of the one before it, and crosses next. The last frame that arrives
+during the reset therefore wins, and it is pending within ten ring cycles after
+``rst_n`` rises.
+
+A ring reset alone drops the frame in progress, a frame that waits to cross and
+the bytes in the slice, and starts the next byte as a header. ``ring_rst_n`` is
+common to the ring's sender and every unit on the ring, and after it the sender
+starts again with a header. A ring reset never makes a new configuration, and
+an update that the core has already taken stays taken.
 
 ``in_ready``, ``cmd_ready`` and ``ring_in_ready`` are registers cleared from the
 synchronizer's early output, one stage ahead of the reset that the logic uses.
 They are therefore low in every cycle in which the logic behind them is in reset,
 and a transfer at the edge where the logic enters reset is still taken by the
 logic before the reset clears it. So no port accepts a transfer while the logic
-behind it is in reset. ``out_valid``, ``cmd_done`` and ``ring_out_valid`` are low
-in every cycle of the reset. The first transfer after a reset can take place at
+behind it is in reset. ``out_valid``, ``cmd_done`` and ``ring_out_valid`` are
+cleared from the early output too, so they are low in every cycle in which the
+logic behind them is in reset. The first transfer after a reset can take place at
 the first rising edge after the ready output rises. A frame whose last byte is
-taken at the edge where the ring logic enters reset is complete and can still
-become a configuration.
+taken at the edge where the ring logic enters reset is complete and becomes a
+configuration, unless an earlier frame for the unit was still crossing then,
+which can happen only around a core reset.
 
 Requests that meet
 ------------------
@@ -464,14 +490,18 @@ Requests that meet
        otherwise free: the scratchpad may take egress beats and give ingress
        beats in any interleaving.
    * - Ingress or egress stalls
-     - The transform in progress runs on. The next tile starts when both its
-       input is complete and the previous output has left the bank.
+     - The transform in progress runs on. The next tile's transform starts when
+       its input is complete and the transform before it has ended. A tile's
+       egress starts when its transform has ended.
    * - A command and a reset
      - A reset ends every command without ``cmd_done``. A command is accepted at
        the first edge after ``cmd_ready`` rises again.
    * - A core reset while an update crosses
      - The core side forgets the update in progress. If the ring side still
        holds its request, the core takes it after the reset.
+   * - Frames for the unit during a core reset
+     - They pass at the ring's rate. The first crosses after the reset and the
+       last right after it, so the last one wins.
    * - A ring reset while an update crosses
      - The core finishes the copy that it has started, from a stable payload,
        and no second copy follows.

@@ -125,13 +125,13 @@ Units
    * - ``oxt_reset_sync``
      - Reset synchronizer with an early output, one per clock domain
    * - ``oxt_ring``
-     - Ring slice, frame decoding and payload register in the ``ring_clk`` domain, request side of the crossing
+     - Ring slice, frame decoding, frame and payload registers in the ``ring_clk`` domain, request side of the crossing
    * - ``oxt_config``
      - Acknowledge side of the crossing, pending and active configuration, legality checks, g^-1
    * - ``oxt_cmd``
      - Command queue, refusal checks, ``cmd_done`` and ``cmd_error``
    * - ``oxt_seq``
-     - Tile sequencing, bank swap, the transform schedule and the transfer engine's tile order
+     - Tile order of ingress, transform and egress, bank selection and the transform schedule
    * - ``oxt_addrgen``
      - Pair addresses, twiddle exponents, row remap, lane map and ``in_tile``
    * - ``oxt_port_in``
@@ -139,7 +139,7 @@ Units
    * - ``oxt_port_out``
      - Egress reads, transform-major reorder buffer, egress slice
    * - ``oxt_tilebuf``
-     - The eight tile SRAMs, the bank swap and the per-cycle port selection
+     - The eight tile SRAMs, bank selection and the per-cycle port selection
    * - ``oxt_lanenet_in``
      - Holding registers and the input network register in front of the butterflies
    * - ``oxt_lanenet_out``
@@ -174,9 +174,9 @@ macro).
    * - Tile buffer
      - 8
      - Lane l (0 to 3) has banks A and B. Word p of a lane holds element p of
-       transforms 2l (lower) and 2l + 1 (upper) of a tile. One bank of every
-       lane is in transform while the other is in transfer, and they swap at
-       every tile.
+       transforms 2l (lower) and 2l + 1 (upper) of a tile. The two banks take
+       the tiles of a pass in turn, so one is in transform while the other
+       sends the tile before and receives the tile after.
    * - Column tables
      - 2
      - Forward and inverse column twiddles, entry k in word k >> 1, half k & 1
@@ -251,12 +251,24 @@ boundary. The reference model replays the schedule of both directions and checks
 every access against this, together with one access per macro per cycle.
 
 A tile's transform takes 4 x 1024 cycles of reads, 13 cycles to drain and the
-twiddle lead, about 4,130 cycles. The bank in transfer meanwhile sends the
-previous tile (512 reads) and then receives the next one (512 writes), which
-overlaps completely when the scratchpad keeps pace. The transform of the next
-tile starts when its input is complete and the previous output has left the
-bank. At four lanes a tile therefore takes about 4,130 cycles of the 4,800 that
-the requirements allow.
+twiddle lead, about 4,130 cycles. Ingress, transform and egress each take the
+tiles of a pass in order, and each starts on its next tile as soon as that is
+allowed:
+
+- The transform of a tile starts when its input is complete and the transform
+  before it has ended.
+- The egress of a tile starts when its transform and the egress before it have
+  ended. It reads the bank that the transform has just left, whatever the
+  ingress of the next tile does.
+- The ingress of a tile writes the bank that the transform does not use, once
+  the tile two before it has left that bank.
+
+While a tile is in transform, the other bank therefore first sends the tile
+before it (512 reads) and then receives the tile after it (512 writes), which
+overlaps completely when the scratchpad keeps pace. When the scratchpad takes
+the egress of a tile before it gives the next one, that egress runs from the
+bank that the transform has left while the ingress waits. At four lanes a tile
+therefore takes about 4,130 cycles of the 4,800 that the requirements allow.
 
 Transfer
 ~~~~~~~~
@@ -276,8 +288,8 @@ sends eight beats from it. The egress ends with an output slice so that
 Clocks, resets and configuration
 --------------------------------
 
-``clk`` clocks everything except the ring slice and its payload register, which
-run on ``ring_clk``. Each domain has its own reset pin, synchronized in its own
+``clk`` clocks everything except the ring slice and its frame and payload
+registers, which run on ``ring_clk``. Each domain has its own reset pin, synchronized in its own
 domain on assertion and release through three flops. The second flop gives an
 early reset one cycle ahead of the third, and the ready outputs are cleared from
 it, so a port never accepts a transfer that the logic behind it drops. ASAP7 scan
@@ -291,13 +303,19 @@ While the unit is idle, with no command, table load or transfer in progress and
 table load and a pass, and in scan shift.
 
 A configuration crosses from the ring by a four-phase request and acknowledge.
-The ring side raises its request after the last byte of a taken frame, with the
-payload register stable. The core copies the payload into its pending register
-when it sees the request, then raises the acknowledge. The ring side drops the
-request when it sees the acknowledge, and takes no new frame for itself until
-the acknowledge has fallen. The payload register has no reset, so a ring reset
-during the crossing can never change what the core copies. Pending becomes
-active only while no command runs.
+The ring side collects the payload of a taken frame in its frame register. At
+the last byte, or later if the previous update is still crossing, it moves the
+frame into the payload register and raises its request. The core copies the
+payload into its pending register when it sees the request, then raises the
+acknowledge. The ring side drops the request when it sees the acknowledge, and
+holds the first payload byte of the next frame for itself until the
+acknowledge has fallen. It sees the core's reset through a synchronizer of its
+own, and while the core is in reset it holds nothing. A frame that ends during
+the crossing then waits in the frame register, and a later frame replaces it,
+so a core held in reset never stops the ring. The payload register has no
+reset and changes only between crossings, so a ring reset during the crossing
+can never change what the core copies. Pending becomes active only while no
+command runs.
 
 When a configuration becomes active, the unit checks it (interface document,
 section Configuration) and computes g^-1 mod 2^17 for the inverse row pass with a
@@ -495,4 +513,4 @@ In release 1.3 one net of ``u_lanenet_out.lane_output[1]`` was split so,
 from 61.2 ps at TT.
 
 ``ring_clk`` enters on the west edge and reaches only the ring slice and its
-payload register, about 110 flops.
+frame and payload registers, about 190 flops.

@@ -68,7 +68,8 @@ module oxt_ntt (
         .ring_out_ready(ring_out_ready),
         .payload(ring_payload),
         .request(ring_request),
-        .acknowledge_async(config_acknowledge)
+        .acknowledge_async(config_acknowledge),
+        .core_reset_async(reset)
     );
 
     wire        between_commands;
@@ -139,7 +140,8 @@ module oxt_ntt (
     wire        egress_start;
     wire [4:0]  egress_tile;
     wire        egress_done;
-    wire        bank_swap;
+    wire        transform_bank;
+    wire        egress_bank;
     wire [4:0]  transform_tile;
     wire        transform_busy;
     wire        constant_valid;
@@ -163,7 +165,8 @@ module oxt_ntt (
         .egress_start(egress_start),
         .egress_tile(egress_tile),
         .egress_done(egress_done),
-        .bank_swap(bank_swap),
+        .transform_bank(transform_bank),
+        .egress_bank(egress_bank),
         .transform_tile(transform_tile),
         .transform_busy(transform_busy),
         .constant_valid(constant_valid),
@@ -277,9 +280,9 @@ module oxt_ntt (
 
     oxt_tilebuf u_tilebuf (
         .clk(clk),
-        .reset(reset),
         .test_enable(scan_en),
-        .bank_swap(bank_swap),
+        .transform_bank(transform_bank),
+        .egress_bank(egress_bank),
         .transform_enable(transform_enable),
         .transform_write(transform_write),
         .transform_address(transform_address),

@@ -1,10 +1,13 @@
 // Configuration ring slice and the ring side of the crossing into the core.
 // Every byte passes through a two-entry slice (the output register and a skid
 // register), and a header is rewritten on the way in. The payload of a frame
-// for this unit goes straight into the payload register, and request rises
-// after its last byte. We hold the first payload byte of the next such frame
-// until the four-phase handshake has finished, so the payload stays stable
-// while the core copies it.
+// for this unit goes into the frame register. A complete frame moves into the
+// payload register, and request rises, once the four-phase handshake of the
+// previous update has ended, so the payload stays stable while the core
+// copies it. We hold the first payload byte of the next such frame until the
+// handshake has ended, except while the core is in reset. A frame that ends
+// during the handshake then waits in the frame register, and a later one
+// replaces it, so a core held in reset never stops the ring.
 module oxt_ring (
     input  wire        ring_clk,
     input  wire        reset,
@@ -17,7 +20,8 @@ module oxt_ring (
     input  wire        ring_out_ready,
     output reg  [79:0] payload,
     output reg         request,
-    input  wire        acknowledge_async
+    input  wire        acknowledge_async,
+    input  wire        core_reset_async
 );
 
     localparam LAST_POSITION = 4'd10;
@@ -28,6 +32,14 @@ module oxt_ring (
         .clk(ring_clk),
         .data_async(acknowledge_async),
         .data_sync(acknowledge)
+    );
+
+    wire core_reset;
+
+    oxt_sync_bit u_core_reset_sync (
+        .clk(ring_clk),
+        .data_async(core_reset_async),
+        .data_sync(core_reset)
     );
 
     wire byte_taken = ring_in_valid & ring_in_ready;
@@ -92,20 +104,48 @@ module oxt_ring (
         end
     end
 
-    // payload, byte k at frame position k + 1
+    // frame register, byte k at frame position k + 1
     // Written as one enable per byte because the netlist that Yosys made from
     // an indexed part-select here stored only bit 0 in simulation.
+    reg [79:0] frame_data;
     integer index;
 
     always @(posedge ring_clk) begin
         for (index = 0; index < 10; index = index + 1) begin
             if (byte_taken & frame_taken & (frame_position == index + 1))
-                payload[8 * index +: 8] <= ring_in_data;
+                frame_data[8 * index +: 8] <= ring_in_data;
+        end
+    end
+
+    // a complete frame waiting for the crossing
+    reg frame_waiting;
+
+    wire frame_start = byte_taken & frame_taken & (frame_position == 4'd1);
+    wire frame_end = byte_taken & frame_taken & at_last_byte;
+    wire crossing_idle = ~request & ~acknowledge;
+    wire payload_load = crossing_idle & (frame_end | frame_waiting);
+
+    always @(posedge ring_clk) begin
+        if (reset)
+            frame_waiting <= 1'b0;
+        else if (frame_end)
+            frame_waiting <= ~crossing_idle;
+        else if (payload_load | frame_start)
+            frame_waiting <= 1'b0;
+    end
+
+    // payload, with the last byte straight from the ring when the frame ends
+    always @(posedge ring_clk) begin
+        if (payload_load) begin
+            if (frame_waiting)
+                payload <= frame_data;
+            else
+                payload <= {ring_in_data, frame_data[71:0]};
         end
     end
 
     // request side of the handshake
-    wire request_next = (byte_taken & frame_taken & at_last_byte) | (request & ~acknowledge);
+    wire request_next = payload_load | (request & ~acknowledge);
 
     always @(posedge ring_clk) begin
         if (reset)
@@ -115,7 +155,9 @@ module oxt_ring (
     end
 
     // input ready
-    wire payload_hold = (frame_position_next == 4'd1) & frame_taken_next & (request_next | acknowledge);
+    // A frame that waits to cross is replaced by the next one, which is
+    // therefore not held either.
+    wire payload_hold = (frame_position_next == 4'd1) & frame_taken_next & (request_next | acknowledge) & ~core_reset & ~frame_waiting;
 
     always @(posedge ring_clk) begin
         ring_in_ready <= ~reset_early & ~skid_valid_next & ~payload_hold;

@@ -1,9 +1,10 @@
-// Tile sequencer. A pass runs as a series of slots, and in each slot the
-// bank in transform holds one tile while the bank in transfer first sends the
-// tile before it and then takes the tile after it. The banks swap when all
-// three jobs of the slot are done. A transform is a lead of eight cycles for
-// the row constants, 4096 cycles of pair schedule and a drain for the last
-// writes.
+// Tile sequencer. Ingress, transform and egress each take the tiles of a
+// pass in order. A tile is taken into the bank that the transform does not
+// use, once the tile two before it has left that bank. The transform takes
+// the next tile as soon as it is in, and the egress of a tile starts as soon
+// as its transform has ended, whatever the ingress of the next tile does. A
+// transform is a lead of eight cycles for the row constants, 4096 cycles of
+// pair schedule and a drain for the last writes.
 module oxt_seq (
     input  wire        clk,
     input  wire        reset,
@@ -21,7 +22,8 @@ module oxt_seq (
     output reg         egress_start,
     output reg  [4:0]  egress_tile,
     input  wire        egress_done,
-    output wire        bank_swap,
+    output reg         transform_bank,
+    output reg         egress_bank,
     output reg  [4:0]  transform_tile,
     output wire        transform_busy,
     output wire        constant_valid,
@@ -42,19 +44,33 @@ module oxt_seq (
 
     assign row_pass = exec_opcode == 2'd3;
 
-    // slot state
+    // tile state
     reg pass_running;
-    reg transfer_running;
     reg ingress_valid;
-    reg transform_valid;
+    reg ingress_running;
+    reg tile_ready;
+    reg result_ready;
+    reg egress_running;
     reg [1:0] transform_phase;
     reg [11:0] transform_count;
 
-    wire ingress_more = ingress_valid & (ingress_tile != exec_last_tile);
-    wire slot_end = pass_running & (transform_phase == PHASE_IDLE) & ~transfer_running;
-    wire pass_end = slot_end & ~ingress_valid & ~transform_valid;
+    wire phase_last = ((transform_phase == PHASE_LEAD) & (transform_count == LEAD_LAST))
+                    | ((transform_phase == PHASE_RUN) & (transform_count == RUN_LAST))
+                    | ((transform_phase == PHASE_DRAIN) & (transform_count == DRAIN_LAST));
 
-    assign bank_swap = slot_end & (ingress_valid | transform_valid);
+    assign transform_busy = transform_phase != PHASE_IDLE;
+
+    wire pass_ingress_done = ingress_done & ~load_running;
+    wire transform_start = pass_running & ~transform_busy & tile_ready;
+    wire transform_end = (transform_phase == PHASE_DRAIN) & phase_last;
+    wire egress_next = result_ready & ~egress_running;
+
+    // The two banks hold at most two tiles between the start of a tile's
+    // ingress and the end of its egress.
+    wire banks_full = (transform_busy & (result_ready | egress_running)) | (result_ready & egress_running);
+    wire ingress_next = pass_running & ingress_valid & ~ingress_running & ~tile_ready & ~banks_full;
+
+    wire pass_end = pass_running & ~ingress_valid & ~tile_ready & ~transform_busy & ~result_ready & ~egress_running;
 
     // command state
     always @(posedge clk) begin
@@ -79,60 +95,90 @@ module oxt_seq (
         end
     end
 
-    // slot roles
+    // ingress
     always @(posedge clk) begin
         if (reset) begin
             ingress_valid <= 1'b0;
-            transform_valid <= 1'b0;
-        end else if (exec_start) begin
-            ingress_valid <= 1'b1;
-            transform_valid <= 1'b0;
-        end else if (bank_swap) begin
-            ingress_valid <= ingress_more;
-            transform_valid <= ingress_valid;
-        end
-    end
-
-    always @(posedge clk) begin
-        if (exec_start) begin
-            ingress_tile <= exec_first_tile;
-        end else if (bank_swap) begin
-            ingress_tile <= ingress_tile + 5'd1;
-            transform_tile <= ingress_tile;
-            egress_tile <= transform_tile;
-        end
-    end
-
-    // transfer engine: egress of the older tile, then ingress of the newer
-    always @(posedge clk) begin
-        if (reset) begin
-            transfer_running <= 1'b0;
+            ingress_running <= 1'b0;
             ingress_start <= 1'b0;
-            egress_start <= 1'b0;
+            tile_ready <= 1'b0;
         end else begin
             if (exec_start)
-                transfer_running <= 1'b1;
-            else if (bank_swap)
-                transfer_running <= transform_valid | ingress_more;
-            else if (ingress_done | (egress_done & ~ingress_valid))
-                transfer_running <= 1'b0;
+                ingress_valid <= exec_opcode[1];
+            else if (pass_ingress_done)
+                ingress_valid <= ingress_tile != exec_last_tile;
 
-            ingress_start <= exec_start | (bank_swap & ~transform_valid & ingress_more) | (egress_done & ingress_valid);
-            egress_start <= bank_swap & transform_valid;
+            if (exec_start & exec_opcode[1])
+                ingress_running <= 1'b1;
+            else if (ingress_next)
+                ingress_running <= 1'b1;
+            else if (pass_ingress_done)
+                ingress_running <= 1'b0;
+
+            ingress_start <= exec_start | ingress_next;
+
+            if (pass_ingress_done)
+                tile_ready <= 1'b1;
+            else if (transform_start)
+                tile_ready <= 1'b0;
         end
+    end
+
+    always @(posedge clk) begin
+        if (exec_start)
+            ingress_tile <= exec_first_tile;
+        else if (pass_ingress_done)
+            ingress_tile <= ingress_tile + 5'd1;
+    end
+
+    // transform bank, swapped at the start of every transform
+    always @(posedge clk) begin
+        if (reset)
+            transform_bank <= 1'b0;
+        else if (transform_start)
+            transform_bank <= ~transform_bank;
+    end
+
+    always @(posedge clk) begin
+        if (transform_start)
+            transform_tile <= ingress_tile - 5'd1;
+    end
+
+    // egress, from the bank of the oldest transformed tile
+    always @(posedge clk) begin
+        if (reset) begin
+            result_ready <= 1'b0;
+            egress_running <= 1'b0;
+            egress_start <= 1'b0;
+            egress_bank <= 1'b1;
+        end else begin
+            if (transform_end)
+                result_ready <= 1'b1;
+            else if (egress_next)
+                result_ready <= 1'b0;
+
+            if (egress_next)
+                egress_running <= 1'b1;
+            else if (egress_done)
+                egress_running <= 1'b0;
+
+            egress_start <= egress_next;
+
+            if (egress_done)
+                egress_bank <= ~egress_bank;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (transform_end)
+            egress_tile <= transform_tile;
     end
 
     // transform schedule
-    wire phase_last = ((transform_phase == PHASE_LEAD) & (transform_count == LEAD_LAST))
-                    | ((transform_phase == PHASE_RUN) & (transform_count == RUN_LAST))
-                    | ((transform_phase == PHASE_DRAIN) & (transform_count == DRAIN_LAST));
-
-    assign transform_busy = transform_phase != PHASE_IDLE;
-
     always @(posedge clk) begin
         if (reset)
             transform_phase <= PHASE_IDLE;
-        else if (bank_swap & ingress_valid)
+        else if (transform_start)
             transform_phase <= PHASE_LEAD;
         else if (phase_last)
             transform_phase <= transform_phase + 2'd1;
@@ -141,7 +187,7 @@ module oxt_seq (
     always @(posedge clk) begin
         if (reset)
             transform_count <= 12'd0;
-        else if (bank_swap | phase_last)
+        else if (transform_start | phase_last)
             transform_count <= 12'd0;
         else if (transform_busy)
             transform_count <= transform_count + 12'd1;

@@ -1,12 +1,12 @@
-// Tile buffer: two SRAM banks for each of the four lanes. One bank of every
-// lane serves the transform and the other the transfer engine, and the two
-// swap at every tile. A transfer access is an ingress write to the lanes that
-// the beat selects or an egress read of all four lanes at one address.
+// Tile buffer: two SRAM banks for each of the four lanes. The transform uses
+// one bank of every lane, and ingress writes the other. Egress reads all four
+// lanes of its own bank at one address, which is the transform bank for a
+// while after a transform ends and before the next one starts.
 module oxt_tilebuf (
     input  wire         clk,
-    input  wire         reset,
     input  wire         test_enable,
-    input  wire         bank_swap,
+    input  wire         transform_bank,
+    input  wire         egress_bank,
     input  wire [3:0]   transform_enable,
     input  wire [3:0]   transform_write,
     input  wire [31:0]  transform_address,
@@ -20,37 +20,37 @@ module oxt_tilebuf (
     output wire [223:0] egress_data
 );
 
-    // bank B is in transform when set
-    reg transform_bank;
+    // bank selection, bank B is in transform when transform_bank is set
+    wire egress_a = egress_read & ~egress_bank;
+    wire egress_b = egress_read & egress_bank;
 
-    always @(posedge clk) begin
-        if (reset)
-            transform_bank <= 1'b0;
-        else if (bank_swap)
-            transform_bank <= ~transform_bank;
-    end
-
-    // transfer port, ingress writes or egress reads
-    wire [3:0]  transfer_enable = ingress_write | {4{egress_read}};
-    wire [31:0] transfer_address;
+    wire [3:0]   port_a_enable;
+    wire [3:0]   port_b_enable;
+    wire [3:0]   port_a_write;
+    wire [3:0]   port_b_write;
+    wire [31:0]  port_a_address;
+    wire [31:0]  port_b_address;
+    wire [223:0] port_a_data = transform_bank ? ingress_data : transform_write_data;
+    wire [223:0] port_b_data = transform_bank ? transform_write_data : ingress_data;
 
     genvar lane;
 
     generate
         for (lane = 0; lane < 4; lane = lane + 1) begin : lane_port
-            assign transfer_address[8 * lane +: 8] = ingress_write[lane] ? ingress_address : egress_address;
+            wire ingress_a = transform_bank & ingress_write[lane];
+            wire ingress_b = ~transform_bank & ingress_write[lane];
+            wire transform_a = ~transform_bank & transform_enable[lane];
+            wire transform_b = transform_bank & transform_enable[lane];
+            wire [7:0] transform_lane_address = transform_address[8 * lane +: 8];
+
+            assign port_a_enable[lane] = ingress_a | egress_a | transform_a;
+            assign port_b_enable[lane] = ingress_b | egress_b | transform_b;
+            assign port_a_write[lane] = ingress_a | (~transform_bank & transform_write[lane]);
+            assign port_b_write[lane] = ingress_b | (transform_bank & transform_write[lane]);
+            assign port_a_address[8 * lane +: 8] = ingress_a ? ingress_address : egress_a ? egress_address : transform_lane_address;
+            assign port_b_address[8 * lane +: 8] = ingress_b ? ingress_address : egress_b ? egress_address : transform_lane_address;
         end
     endgenerate
-
-    // bank selection
-    wire [3:0]   port_a_enable = transform_bank ? transfer_enable : transform_enable;
-    wire [3:0]   port_b_enable = transform_bank ? transform_enable : transfer_enable;
-    wire [3:0]   port_a_write = transform_bank ? ingress_write : transform_write;
-    wire [3:0]   port_b_write = transform_bank ? transform_write : ingress_write;
-    wire [31:0]  port_a_address = transform_bank ? transfer_address : transform_address;
-    wire [31:0]  port_b_address = transform_bank ? transform_address : transfer_address;
-    wire [223:0] port_a_data = transform_bank ? ingress_data : transform_write_data;
-    wire [223:0] port_b_data = transform_bank ? transform_write_data : ingress_data;
 
     // macros
     wire [63:0] read_a0;
@@ -147,6 +147,6 @@ module oxt_tilebuf (
     wire [223:0] read_b = {read_b3[55:0], read_b2[55:0], read_b1[55:0], read_b0[55:0]};
 
     assign transform_read_data = transform_bank ? read_b : read_a;
-    assign egress_data = transform_bank ? read_a : read_b;
+    assign egress_data = egress_bank ? read_b : read_a;
 
 endmodule
