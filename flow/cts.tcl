@@ -419,8 +419,9 @@ proc branch_target {pins target} {
 # estimate at SS: the gate one or two sizes smaller (about +3 and +7 ps, with
 # 39 and 48 ps of slew at the SRAM pin, against 34), or a buffer at the
 # gate's input, from BUFx12f (+17 to +19 ps) to BUFx2 (+35 to +37 ps), with
-# the gate at its full size. Every SRAM over the bound takes the next step
-# together, and each stops at the first step that brings it within the bound.
+# the gate at its full size, and last BUFx2 with the smaller gates. Every SRAM
+# over the bound takes the next step together, and each stops at the first
+# step that brings it within the bound.
 set sram_lead_steps {
     {ICGx8DC_ASAP7_75t_L {}}
     {ICGx6p67DC_ASAP7_75t_L {}}
@@ -435,6 +436,8 @@ set sram_lead_steps {
     {ICGx8DC_ASAP7_75t_L BUFx5_ASAP7_75t_L}
     {ICGx8DC_ASAP7_75t_L BUFx4_ASAP7_75t_L}
     {ICGx8DC_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+    {ICGx6p67DC_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+    {ICGx5p33DC_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 }
 
 # Take out the delay buffer that delay_branch put at a pin
