@@ -15,5 +15,6 @@ set ring_output 4000
 # The scan ports carry no data in this mode. They sit with the command ports and take their budget.
 set scan_input 400
 set scan_output 500
+set scan_enable_input 400
 
 source [file join [file dirname [info script]] oxt_ntt.sdc]

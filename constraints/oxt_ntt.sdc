@@ -1,4 +1,4 @@
-# oxt_ntt constraints for both modes, in ps and fF (func.sdc and shift.sdc set the numbers)
+# oxt_ntt constraints for every mode, in ps and fF (the mode files set the numbers)
 
 source /opt/signoff/sdc.tcl
 
@@ -8,8 +8,11 @@ create_clock -name ring_clk -period $ring_clk_period [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
-# scan_en selects the mode: 0 holds the scan flops and clock gates in functional capture, 1 in shift.
-set_case_analysis $scan_enable [get_ports scan_en]
+# The test mode leaves scan_en free, so that its paths to the SE and test enable pins are timed.
+if {$scan_enable in {0 1}} {
+    # scan_en selects the mode: 0 holds the scan flops and clock gates in functional capture, 1 in shift.
+    set_case_analysis $scan_enable [get_ports scan_en]
+}
 
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -41,10 +44,12 @@ set_output_delay {*}$core_clock -max $command_output $command_outputs
 set_output_delay {*}$core_clock -min 0 $command_outputs
 
 # clk: scan chains 0 to 6 and the scan enable
-set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core_clock -max $scan_input $core_scan_inputs
 set_input_delay {*}$core_clock -min 0 $core_scan_inputs
+set_input_delay {*}$core_clock -max $scan_enable_input [get_ports scan_en]
+set_input_delay {*}$core_clock -min 0 [get_ports scan_en]
 set_output_delay {*}$core_clock -max $scan_output $core_scan_outputs
 set_output_delay {*}$core_clock -min 0 $core_scan_outputs
 
@@ -63,7 +68,7 @@ set_output_delay {*}$ring_clock -min 0 $ring_outputs
 # ring_clk: scan chain 7, which holds the ring domain, and the scan enable
 set_input_delay {*}$ring_clock -max $scan_input [get_ports {scan_in[7]}]
 set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[7]}]
-set_input_delay {*}$ring_clock -max $scan_input -add_delay [get_ports scan_en]
+set_input_delay {*}$ring_clock -max $scan_enable_input -add_delay [get_ports scan_en]
 set_input_delay {*}$ring_clock -min 0 -add_delay [get_ports scan_en]
 set_output_delay {*}$ring_clock -max $scan_output [get_ports {scan_out[7]}]
 set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[7]}]
@@ -83,11 +88,18 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Same for the ring domain into the core.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
-# rst_n is asynchronous and only feeds its two-flop synchronizer, so its wire is bounded instead of timed.
+set scan_enable_bound 10000
+# scan_en has an input delay on each clock, so when it is free it also launches on one clock into the other's registers.
+# It switches only around shift, at 100 MHz, so that pair is bounded to one shift period instead of the core period.
+set_max_delay $scan_enable_bound -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
+# Same for scan_en launched on ring_clk into the core registers.
+set_max_delay $scan_enable_bound -ignore_clock_latency -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
+
+# rst_n is asynchronous and only feeds its three-flop synchronizer, so its wire is bounded instead of timed.
 set_max_delay $async_bound -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizer resolves rst_n, so it has no hold check.
 set_false_path -hold -from [get_ports rst_n]
-# ring_rst_n is asynchronous and only feeds its two-flop synchronizer, so its wire is bounded instead of timed.
+# ring_rst_n is asynchronous and only feeds its three-flop synchronizer, so its wire is bounded instead of timed.
 set_max_delay $async_bound -ignore_clock_latency -from [get_ports ring_rst_n]
 # The synchronizer resolves ring_rst_n, so it has no hold check.
 set_false_path -hold -from [get_ports ring_rst_n]

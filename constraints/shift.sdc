@@ -13,5 +13,6 @@ set ring_input 4000
 set ring_output 4000
 set scan_input 4000
 set scan_output 4000
+set scan_enable_input 4000
 
 source [file join [file dirname [info script]] oxt_ntt.sdc]

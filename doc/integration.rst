@@ -291,20 +291,21 @@ reports.
 input, so the top must drive the pin at least that strongly for these
 figures to hold. ``ring_clk`` enters on the west edge at y 102.924 um. It runs
 at 100 MHz, asynchronous to ``clk``, and clocks only the ring slice and its
-payload register. Its insertion matters for the ring path from one unit to the
+frame and payload registers. Its insertion matters for the ring path from one unit to the
 next, which the top balances like any other.
 
 Port timing
 -----------
 
 Every input passes a port buffer straight into a register, and every output
-comes from a register through a port buffer. The block was closed to the
-budgets below, in the functional mode with ``scan_en`` at 0. Each budget
-counts from the clock edge at the block's register nearest the mean register
-arrival (see `Clock`_), so the budgets move with the tree rather than starting
-at the port. An input delay is the time after that edge at which the top's
-data reaches the pin. An output delay is the time that the top needs after the
-pin, up to its capturing register.
+comes from a register through a port buffer. The functional mode, with
+``scan_en`` at 0, times every port but ``scan_en`` to the budgets below.
+``scan_en`` is timed in the test mode, described with the shift mode below.
+Each budget counts from the clock edge at the block's register nearest the
+mean register arrival (see `Clock`_), so the budgets move with the tree rather
+than starting at the port. An input delay is the time after that edge at which
+the top's data reaches the pin. An output delay is the time that the top needs
+after the pin, up to its capturing register.
 
 .. list-table::
    :header-rows: 1
@@ -330,14 +331,18 @@ pin, up to its capturing register.
      - ``clk``
      -
      - 500 and 0
-   * - ``scan_en``, ``scan_in[6:0]``, ``scan_out[6:0]``
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
      - ``clk``
      - 400 and 0
      - 500 and 0
-   * - ``scan_en``, ``scan_in[7]``, ``scan_out[7]``
+   * - ``scan_in[7]``, ``scan_out[7]``
      - ``ring_clk``
      - 400 and 0
      - 500 and 0
+   * - ``scan_en``, in the test mode
+     - ``clk`` and ``ring_clk``
+     - 400 and 0
+     -
    * - ``ring_in_valid``, ``ring_in_data``, ``ring_out_ready``
      - ``ring_clk``
      - 4,000 and 0
@@ -591,6 +596,15 @@ the functional mode. Chain 7 shifts on ``ring_clk`` and the others on
 ports' budgets (400 ps in, 500 ps out), and ``scan_en`` must be 0. The scan
 shift test passes on all eight chains of the final netlist of the release
 run.
+
+The test mode times ``scan_en`` itself, as it switches around a shift. Both
+clocks run at 100 MHz and ``scan_en`` is left free, with 400 ps max and 0 min
+against each clock, while every other port keeps the shift mode's budgets.
+Its paths end at the SE pin of every scan flop and at the test enable of every
+clock gate. A path launched on one clock into the registers of the other
+falls under the 1,000 ps crossing bound. Sign-off times the test mode at SS
+and FF with the functional uncertainties and derates, beside the functional
+and shift modes.
 
 In shift mode the timer carries only the falling edge of the clock through
 the kit's clock gates, whose test enable is then 1. The registers behind a

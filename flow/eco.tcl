@@ -10,6 +10,7 @@ load_database $build/5_route.odb $corners
 # worse here than with scan_en left free.
 set ::clock_tree_built 1
 read_mode func
+free_scan_enable
 
 # extracted parasitics
 # Extraction runs in a session of its own (flow/extract.tcl), so no wire of
@@ -89,6 +90,22 @@ proc split_leaf_net {net} {
     return 1
 }
 
+# Worst hold slack from scan_en over both corners, in ps. Only the test mode
+# times scan_en, and no stage after this one repairs it, so it is read here
+# with scan_en free for a moment. Its setup stays bounded by free_scan_enable.
+proc scan_enable_hold {} {
+    unset_case_analysis [get_ports scan_en]
+    set worst 1e9
+    foreach corner $::corners {
+        foreach end [find_timing_paths -from [get_ports scan_en] -path_delay min -corner $corner \
+                         -group_path_count 1 -endpoint_path_count 1] {
+            set worst [expr {min($worst, [get_property $end slack])}]
+        }
+    }
+    set_case_analysis 0 [get_ports scan_en]
+    return $worst
+}
+
 proc misses {} {
     set counts {}
     foreach corner $::corners {
@@ -96,12 +113,14 @@ proc misses {} {
         set hold [sta::worst_slack -scene $corner -min]
         lappend counts [format "%s setup %.1f hold %.1f" $corner $setup $hold]
     }
+    lappend counts [format "scan_en hold %.1f" [scan_enable_hold]]
     lappend counts "slew [sta::max_slew_violation_count] cap [sta::max_capacitance_violation_count]"
     lappend counts "slow leaf nets [llength [slow_leaf_nets]]"
     return [join $counts ", "]
 }
 
-# The sum of the worst negative slacks, setup and hold at both corners, in ps
+# The sum of the worst negative slacks, setup and hold at both corners and
+# scan_en hold, in ps
 proc shortfall {} {
     set sum 0.0
     foreach corner $::corners {
@@ -109,7 +128,7 @@ proc shortfall {} {
             set sum [expr {$sum + min(0.0, [sta::worst_slack -scene $corner $side])}]
         }
     }
-    return $sum
+    return [expr {$sum + min(0.0, [scan_enable_hold])}]
 }
 
 proc needs_repair {} {
@@ -270,6 +289,12 @@ while {$rounds < $max_rounds && [needs_repair]} {
         }
     }
     repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -verbose
+
+    # scan_en hold, with scan_en free
+    unset_case_analysis [get_ports scan_en]
+    repair_timing -hold -hold_margin 5 -max_buffer_percent 5 -verbose
+    set_case_analysis 0 [get_ports scan_en]
+
     foreach net [slow_leaf_nets] {
         split_leaf_net $net
     }

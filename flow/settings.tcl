@@ -118,10 +118,11 @@ proc read_mode {mode} {
 
 # With scan_en left free, its own paths would be timed at the functional
 # period, and into ring_clk by the crossing bound. It switches only around
-# shift, at 100 MHz, so the flow bounds it by that period instead.
+# shift, at 100 MHz, so the flow bounds its setup by that period instead.
+# Its hold check stays, against both clocks with the SDC's minimum of 0, as
+# the test mode times it in sign-off.
 proc free_scan_enable {} {
     set_max_delay 10000 -from [get_ports scan_en]
-    set_false_path -hold -from [get_ports scan_en]
 }
 
 proc load_database {odb {corners {}}} {

@@ -100,6 +100,10 @@ rename set_driving_cell ""
 proc set_driving_cell {args} {}
 read_mode func
 
+# The top times the scan enable of every unit it places, so scan_en is left
+# free here and gets setup and hold arcs against clk and ring_clk.
+unset_case_analysis [get_ports scan_en]
+
 # The model writer sets source latency aside, and so do the figures below.
 set_clock_latency -source 0 [all_clocks]
 set model $views/${design}_$corner.lib
@@ -133,6 +137,13 @@ proc arc_figures {} {
                              -group_path_count 1000 -endpoint_path_count 1] {
                 set edge [$end target_clk_edge]
                 if {$edge eq "NULL"} {
+                    continue
+                }
+                # scan_en carries an input delay on each clock. The model writer
+                # times a port from no clock, so a path launched on the other
+                # clock, bounded as a crossing, is none of its arcs.
+                set launch [get_property $end startpoint_clock]
+                if {$launch ne "" && [get_name $launch] ne [get_name [$end target_clk]]} {
                     continue
                 }
                 set clock_port [get_full_name [lindex [get_property [$end target_clk] sources] 0]]

@@ -22,6 +22,7 @@ HOLD_ROUNDING_PS = 0.01
 LOAD_FF = 10.0
 CORNERS = ["ss", "ff"]
 INPUT_BUSES = ["in_data", "cmd_data", "ring_in_data", "scan_in"]
+INPUT_PORTS = ["scan_en"]
 OUTPUT_BUSES = ["out_data", "ring_out_data"]
 OUTPUT_PORTS = ["in_ready", "cmd_ready", "cmd_done"]
 
@@ -160,7 +161,7 @@ def main():
                 fail(f"missing {needed}")
         with open(path) as handle:
             text = handle.read()
-        inputs = [pin for bus in INPUT_BUSES for pin in bus_range(text, bus, path)]
+        inputs = [pin for bus in INPUT_BUSES for pin in bus_range(text, bus, path)] + INPUT_PORTS
         outputs = [pin for bus in OUTPUT_BUSES for pin in bus_range(text, bus, path)] + OUTPUT_PORTS
         figures = block_figures(corner, args, inputs + outputs)
         print(f"== {corner}: {path} against {args.odb}, {len(figures)} block figures")

@@ -32,13 +32,15 @@ proc main {} {
     load_database $odb [list $corner]
     read_spef -corner $corner $spef
 
-    # The SDC as the model is written: no driving cell and no source latency.
+    # The SDC as the model is written: no driving cell, no source latency and
+    # scan_en free.
     # Uncertainty is left out too, because the model's checks carry none and
     # the top adds its own.
     set ::clock_tree_built 1
     rename ::set_driving_cell ""
     proc ::set_driving_cell {args} {}
     read_sdc $sdc
+    unset_case_analysis [get_ports scan_en]
     set_clock_latency -source 0 [all_clocks]
     set_clock_uncertainty -setup 0 [all_clocks]
     set_clock_uncertainty -hold 0 [all_clocks]
@@ -55,13 +57,24 @@ proc main {} {
             if {$direction eq "input"} {
                 # Setup is the period less the port's arrival and the slack,
                 # hold the port's arrival less the slack. The worst end counts.
+                # A port with an input delay on each clock (scan_en) also has
+                # ends launched on the other clock, under the crossing bound.
+                # The model has no arc for those, but each clock they reach
+                # must also be reached from its own.
+                set crossed {}
+                set captured {}
                 foreach end [find_timing_paths -${rf}_from $port -path_delay min_max \
                                  -group_path_count 1000 -endpoint_path_count 1] {
                     set launch [get_property $end startpoint_clock]
                     set capture [get_property $end endpoint_clock]
-                    if {$launch eq "" || $capture eq "" || [get_name $launch] ne [get_name $capture]} {
-                        error "$name: path end at [get_full_name [get_property $end endpoint]] is not between registers of one clock"
+                    if {$launch eq "" || $capture eq ""} {
+                        error "$name: path end at [get_full_name [get_property $end endpoint]] is not between registers of a clock"
                     }
+                    if {[get_name $launch] ne [get_name $capture]} {
+                        dict set crossed [get_name $capture] [get_full_name [get_property $end endpoint]]
+                        continue
+                    }
+                    dict set captured [get_name $capture] 1
                     set arrival [get_property [lindex [get_property $end points] 0] arrival]
                     set slack [get_property $end slack]
                     set clock_port [get_full_name [lindex [get_property $capture sources] 0]]
@@ -77,6 +90,11 @@ proc main {} {
                         set worst($key) $value
                     }
                     incr found
+                }
+                dict for {clock endpoint} $crossed {
+                    if {![dict exists $captured $clock]} {
+                        error "$name: path end at $endpoint is not between registers of one clock"
+                    }
                 }
                 foreach key [lsort [array names worst]] {
                     puts [format "FIGURE %s %s %s %s %.5f" $name {*}$key $rf $worst($key)]

@@ -23,6 +23,30 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# scan_en switching, both clocks at the shift rate
+[[mode]]
+name = "test"
+sdc = ["constraints/test.sdc"]
+
+[[timing.clock]]
+name = "*"
+modes = ["test"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+# scan_en keeps the functional scan budget against both clocks, and the
+# other ports take the shift mode's.
+[[timing.port]]
+name = ["scan_en"]
+modes = ["test"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["*"]
+modes = ["test"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
 # The scan ports carry no data in functional mode; they take the command
 # ports' budget there, the tighter of the west-edge budgets.
 [[timing.port]]
@@ -52,6 +76,11 @@ from = ["config_acknowledge_reg", "ring_request_reg"]
 reason = "four-phase request and acknowledge of a configuration update, each through a two-flop synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["reset_reg"]
+reason = "the core reset, which the ring side reads through a two-flop synchronizer so that it holds no frame while the core is in reset"
+
+[[crossing]]
 scheme = "qualified"
 from = ["ring_payload[*]_reg"]
 reason = "the payload is held stable while the request is high and is copied only on the synchronized request"
@@ -60,14 +89,14 @@ reason = "the payload is held stable while the request is high and is copied onl
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_reset_core.reset_meta_reg"]
-modes = ["func"]
+modes = ["func", "test"]
 reason = "asynchronous core reset pin into its three-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
 to = ["u_reset_ring.reset_meta_reg"]
-modes = ["func"]
+modes = ["func", "test"]
 reason = "asynchronous ring reset pin into its three-flop synchronizer"
 
 # committed hand-off views, each equal to the one that make views builds
