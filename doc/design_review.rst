@@ -536,6 +536,56 @@ and faults that a reader of the hand-off would find. The figures are in
        farther half of its loads, then routes the changed nets.
      - sign-off's ``clocks`` check; ``reports/5_2_eco_checks.txt``
 
+Cases from the release 1.3 reading
+----------------------------------
+
+Release 1.3 was read again against the interface document, at the ports and
+in the constraints. The runs are in ``runs/dev_1_4.rst`` and
+``runs/release_1_4.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 27 24
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - A pass of tiles t and t + 1 whose scratchpad takes the egress of
+       tile t before it gives tile t + 1: the egress of a tile started only
+       when both banks swapped, which needed the next tile's ingress to be
+       complete, so the unit and the scratchpad waited for each other.
+     - serious
+     - Ingress, transform and egress each take the tiles in order, and the
+       egress of a tile starts when its transform ends, from the bank that
+       the transform has left. The tile time is unchanged (4,124 cycles).
+     - ``tests/egress_first``, with an access count at every tile-buffer
+       macro
+   * - R3-2
+     - The core held in reset while two frames for the unit arrive: the
+       first payload byte of the second was held until the first had
+       crossed, which cannot happen while the core is in reset, so every
+       frame behind it waited too.
+     - serious
+     - The ring side sees the core's reset through a synchronizer and holds
+       nothing then. A frame that ends during a crossing waits in a frame
+       register, a later one replaces it, and it crosses next.
+     - ``tests/ring_core_reset``; sign-off's crossing check
+   * - R3-3
+     - No analysis timed ``scan_en`` on the final layout: both sign-off
+       modes held it constant, the flow cut its hold check, and the Liberty
+       views gave the pin no arc. Timed free on the release 1.3 layout, its
+       hold missed at 13 endpoints by up to 7.0 ps at FF.
+     - serious
+     - A sign-off mode ``test`` times it with both clocks at 100 MHz and
+       its budgets against each clock. The tree and route stages keep its
+       hold check, the eco stage repairs it, and the views are written with
+       it free.
+     - sign-off's ``slack`` and ``sdc`` checks in mode ``test``;
+       ``check_timing_model``
+
 Checks that held
 ----------------
 
