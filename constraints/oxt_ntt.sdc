@@ -88,6 +88,12 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Same for the ring domain into the core.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
+# scan_en switches only around shift, at 100 MHz, and reaches every SE and test enable pin through a long buffer tree,
+# so its paths into either clock's registers are bounded to one shift period rather than the core period or the crossing bound.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk]
+# Same into the ring_clk registers.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]
+
 # rst_n is asynchronous and only feeds its three-flop synchronizer, so its wire is bounded instead of timed.
 set_max_delay $async_bound -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizer resolves rst_n, so it has no hold check.

@@ -297,8 +297,8 @@ next, which the top balances like any other.
 Port timing
 -----------
 
-Every input passes a port buffer straight into a register, and every output
-comes from a register through a port buffer. The functional mode, with
+Every input passes a port buffer into the logic in front of its first
+register, and every output comes from a register through a port buffer. The functional mode, with
 ``scan_en`` at 0, times every port but ``scan_en`` to the budgets below.
 ``scan_en`` is timed in the test mode, described with the shift mode below.
 Each budget counts from the clock edge at the block's register nearest the
@@ -599,12 +599,12 @@ run.
 
 The test mode times ``scan_en`` itself, as it switches around a shift. Both
 clocks run at 100 MHz and ``scan_en`` is left free, with 400 ps max and 0 min
-against each clock, while every other port keeps the shift mode's budgets.
-Its paths end at the SE pin of every scan flop and at the test enable of every
-clock gate. A path launched on one clock into the registers of the other
-falls under the 1,000 ps crossing bound. Sign-off times the test mode at SS
-and FF with the functional uncertainties and derates, beside the functional
-and shift modes.
+against each clock, while every other port keeps the shift mode's budgets. Its
+paths end at the SE pin of every scan flop and at the test enable of every
+clock gate. Its setup into the registers of either clock is bounded to one
+shift period (10,000 ps), instead of the core period or the 1,000 ps crossing
+bound, and its hold is checked against the clock of each register. Sign-off times the test mode beside the functional and shift modes, at
+the same corners and with the same uncertainties and derates.
 
 In shift mode the timer carries only the falling edge of the clock through
 the kit's clock gates, whose test enable is then 1. The registers behind a
@@ -644,16 +644,21 @@ reset is low and the minimum length counts cycles of that clock.
 
 A reset of one domain alone leaves the other running. After a core reset
 alone the configuration is invalid, so every command is refused until the next
-update arrives, and a frame that was already waiting to cross is taken as that
-update. A ring reset alone drops the frame in progress and the bytes in the
-ring slice and takes the next byte as a header. It never makes a new
+update arrives. The ring keeps its rate while the core is in reset: the frame
+for the unit that was crossing, or else the first that arrives, crosses after
+the reset, then the last one that arrived, so the last one wins. A ring reset
+alone drops the frame in progress, a frame that waits to cross and the bytes
+in the ring slice, and takes the next byte as a header. ``ring_rst_n`` is
+common to the ring's sender and every unit on the ring, and after it the
+sender starts again with a header. A ring reset never makes a new
 configuration, and an update that the core has already taken stays taken.
 When both domains are reset together, an update that was crossing may be taken
 or lost, so the configuration must be sent again.
 
 During a reset ``in_ready``, ``cmd_ready`` and ``ring_in_ready`` are low, so no
-transfer is accepted, and ``out_valid``, ``cmd_done`` and ``ring_out_valid``
-are low. A reset ends every command without a ``cmd_done``.
+transfer is accepted. ``out_valid``, ``cmd_done`` and ``ring_out_valid`` are
+cleared from the synchronizer's early output, so they are low in every cycle
+in which the logic behind them is in reset. A reset ends every command without a ``cmd_done``.
 
 Estimates
 ---------
