@@ -177,7 +177,8 @@ SIGNOFF_OUT  := build/signoff/$(DESIGN)
 SIGNOFF_LOGS := build/signoff/logs
 SIGNOFF_ARGS ?=
 FINAL_CHECKS := check_scan check_clock_tree check_slvt_share check_utilization check_gds_layers x-check check_outline \
-                check_abstract check_timing_model check_views_annotation check_handoff_gds power_breakdown
+                check_abstract check_timing_model check_views_annotation check_handoff_gds power_breakdown \
+                check_scan_enable_bounds
 .PHONY: signoff
 signoff: views
 	@rm -rf $(SIGNOFF_LOGS)

@@ -62,8 +62,15 @@ POWER_ACTIVITY ?= build/signoff/oxt_ntt/activity/activity.tcl
 POWER_SDC      ?= constraints/func.sdc
 POWER_REPORT   ?= build/checks/power_breakdown/power_breakdown.txt
 
-.PHONY: power_breakdown
+.PHONY: power_breakdown check_scan_enable_bounds
 
 power_breakdown:
 	ODB=$(POWER_ODB) SPEF=$(POWER_SPEF) ACTIVITY=$(POWER_ACTIVITY) SDC=$(POWER_SDC) REPORT=$(POWER_REPORT) \
 		$(CHECK_OPENROAD) scripts/power_breakdown.tcl
+
+# the test mode's scan_en bounds between the clocks (sign-off's exceptions check reads them as unmatched)
+SCAN_ENABLE_ODB  ?= $(CHECK_BUILD)/6_final.odb
+SCAN_ENABLE_SPEF ?= $(CHECK_BUILD)/6_final_ss.spef
+SCAN_ENABLE_SDC  ?= constraints/test.sdc
+check_scan_enable_bounds:
+	ODB=$(SCAN_ENABLE_ODB) SPEF=$(SCAN_ENABLE_SPEF) SDC=$(SCAN_ENABLE_SDC) $(CHECK_OPENROAD) scripts/check_scan_enable_bounds.tcl
