@@ -14,8 +14,8 @@ Floorplan and Clocking).
 
 Every figure below is read from one layout unless it names another run.
 The figures come from ``make integration-figures`` and the sign-off command on
-the final database of the release 1.3 run, ``make signoff`` at commit
-``210ade6`` (``runs/release_1_3.rst``).
+the final database of the release 1.4 development build, signed off at commit
+``17f8b88`` (``runs/dev_1_4.rst``).
 
 ``make integration-figures`` writes a layout report and a timing report for
 each corner into ``build/oxt_ntt/reports`` (``integration_layout.txt``,
@@ -44,8 +44,8 @@ Block
        15.12 um above the south core edge, six twiddle SRAMs against the north
        core edge
    * - Cells
-     - ASAP7 7.5-track, all LVT. 67,515 standard cells, 7,114 taps and end
-       cells and 645,590 fillers (layout report).
+     - ASAP7 7.5-track, all LVT. 67,130 standard cells, 7,114 taps and end
+       cells and 647,137 fillers (layout report).
    * - Supplies
      - ``VDD`` and ``VSS``, pins on M7 at the north and south edges only
 
@@ -172,15 +172,15 @@ block's tree stands next to the pin. The tree is built of ``BUFx12f`` and
 ``BUFx16f`` LVT buffers, with a clock gate at each SRAM clock pin and one for
 each butterfly, the twiddle pipeline, the lane networks and the port
 registers. The tree stage splits the widest of these gates, and the final
-database has 165 clock gates in all. The SRAM gates are ``ICGx8DC`` cells
-except at ``u_twiddle.u_fhi1`` and ``u_twiddle.u_flo1``, which have the
-smaller ``ICGx6p67DC``, and each of the other twelve has one delay buffer
-(``BUFx3`` to ``BUFx12f``) at its input. These bound each SRAM pin's lead over
-the latest register to 40 ps in the tree stage's estimate. The tree was
-built to an insertion of at most 350 ps and a skew of at most 80 ps at every
-flop and SRAM clock pin, and ``check_clock_tree`` passes both at every corner.
-At SS the clock pins lie between 266.5 and 334.2 ps, a skew of 67.7 ps. The
-earliest is an SRAM pin (``u_twiddle.u_flo1``) and the latest a register.
+database has 139 clock gates in all. The SRAM gates are ``ICGx8DC`` cells
+except at ``u_tilebuf.u_lane3_a``, which has the smaller ``ICGx5p33DC``, and
+each of the fourteen has one delay buffer (``BUFx2`` to ``BUFx12f``) at its
+input. These bound each SRAM pin's lead over the latest register to 40 ps in
+the tree stage's estimate. The tree was built to an insertion of at most
+350 ps and a skew of at most 80 ps at every flop and SRAM clock pin, and
+``check_clock_tree`` passes both at every corner. At SS the clock pins lie
+between 259.2 and 319.7 ps, a skew of 60.6 ps. The earliest is an ingress
+port register (``u_port_in.in_data_sample[40]``) and the latest a register.
 
 The top balances its own registers and the scratchpad's to the block's
 insertion. The insertion below is the late arrival at each clock pin, with
@@ -203,66 +203,66 @@ kit has one set of extraction rules.
    * - SS
      - ``clk``
      - registers
-     - 4,757
-     - 300.6
-     - 271.0
-     - 334.2
+     - 4,760
+     - 290.5
+     - 259.2
+     - 319.7
    * - SS
      - ``clk``
      - SRAMs
      - 14
-     - 277.8
-     - 266.5
-     - 290.9
+     - 273.0
+     - 265.5
+     - 281.4
    * - SS
      - ``ring_clk``
      - registers
-     - 110
-     - 94.2
-     - 91.5
-     - 98.8
+     - 193
+     - 110.3
+     - 105.5
+     - 115.1
    * - TT
      - ``clk``
      - registers
-     - 4,757
-     - 230.9
-     - 205.9
-     - 261.7
+     - 4,760
+     - 221.8
+     - 199.4
+     - 242.6
    * - TT
      - ``clk``
      - SRAMs
      - 14
-     - 213.3
-     - 203.6
-     - 224.0
+     - 208.3
+     - 203.1
+     - 215.8
    * - TT
      - ``ring_clk``
      - registers
-     - 110
-     - 69.7
-     - 66.9
-     - 74.3
+     - 193
+     - 81.8
+     - 77.6
+     - 86.2
    * - FF
      - ``clk``
      - registers
-     - 4,757
-     - 192.8
-     - 170.3
-     - 221.7
+     - 4,760
+     - 184.2
+     - 164.3
+     - 200.9
    * - FF
      - ``clk``
      - SRAMs
      - 14
-     - 177.6
-     - 169.2
-     - 187.3
+     - 172.5
+     - 165.3
+     - 182.8
    * - FF
      - ``ring_clk``
      - registers
-     - 110
-     - 57.3
-     - 54.3
-     - 61.7
+     - 193
+     - 67.1
+     - 63.1
+     - 71.3
 
 The port budgets count from the block's mean register arrival at each corner.
 Each register's arrival is taken midway between early and late, and the mean
@@ -278,14 +278,14 @@ reports.
      - ``clk`` mean arrival (ps)
      - ``ring_clk`` mean arrival (ps)
    * - SS
-     - 275.6
-     - 86.4
+     - 266.4
+     - 101.3
    * - TT
-     - 212.3
-     - 63.9
+     - 203.8
+     - 75.4
    * - FF
-     - 177.6
-     - 52.7
+     - 169.6
+     - 62.0
 
 ``clk`` is timed with a ``BUFx4_ASAP7_75t_R`` driving the port, like every
 input, so the top must drive the pin at least that strongly for these
@@ -389,69 +389,69 @@ hold slack at an input is a minimum delay that the top must add.
      - Hold at TT (ps)
      - Hold at FF (ps)
    * - ingress in (``in_valid``, ``in_data``)
-     - 265.0
-     - 35.3
-     - 25.5
-     - 13.6
+     - 277.0
+     - 29.1
+     - 20.7
+     - 10.9
    * - ingress out (``in_ready``, ``in_tile``)
-     - 230.4
-     - 200.4
-     - 135.9
-     - 95.7
+     - 249.3
+     - 187.9
+     - 128.6
+     - 92.7
    * - egress out (``out_valid``, ``out_data``, ``out_tile``)
-     - 251.0
-     - 90.9
-     - 60.3
-     - 41.3
+     - 226.0
+     - 89.2
+     - 55.7
+     - 37.3
    * - egress in (``out_ready``)
-     - 33.1
-     - 47.8
-     - 26.1
-     - 14.6
+     - 37.6
+     - 64.0
+     - 39.0
+     - 20.6
    * - command in
-     - 169.9
-     - 60.4
-     - 40.0
-     - 24.3
+     - 159.7
+     - 55.9
+     - 34.9
+     - 20.9
    * - command out
-     - 311.6
-     - 103.6
-     - 69.1
-     - 48.6
+     - 299.7
+     - 120.0
+     - 79.6
+     - 57.2
    * - ring in (``ring_in_valid``, ``ring_in_data``)
-     - 5,586.5
-     - 54.0
-     - 34.2
-     - 21.1
+     - 5,319.3
+     - 54.6
+     - 33.3
+     - 21.5
    * - ring in, ready out (``ring_in_ready``)
-     - 5,766.4
-     - 160.5
-     - 109.5
-     - 79.7
+     - 5,790.0
+     - 141.0
+     - 95.5
+     - 69.0
    * - ring out (``ring_out_valid``, ``ring_out_data``)
-     - 5,795.2
-     - 115.3
-     - 78.6
-     - 57.3
+     - 5,812.4
+     - 103.8
+     - 70.5
+     - 50.5
    * - ring out, ready in (``ring_out_ready``)
-     - 5,690.2
-     - 64.3
-     - 39.9
-     - 25.7
+     - 5,685.0
+     - 68.7
+     - 46.9
+     - 29.2
    * - scan in (``scan_in``)
-     - 339.7
-     - 21.7
-     - 17.0
-     - 12.2
+     - 324.0
+     - 19.2
+     - 14.0
+     - 9.2
    * - scan out (``scan_out``)
-     - 202.4
-     - 121.4
-     - 82.2
-     - 59.0
+     - 191.8
+     - 114.6
+     - 77.0
+     - 54.9
 
-Every interface meets hold at every corner. The smallest hold slack is 12.2 ps,
+Every interface meets hold at every corner. The smallest hold slack is 9.2 ps,
 on ``scan_in`` at FF, so the top needs no minimum delay at any input.
-``out_ready`` has the least setup slack of any port, 33.1 ps at SS on
+``out_ready`` has the least setup slack of any port, 37.6 ps at SS on
 its path into the egress port's beat counter, so its 450 ps budget is close to
 a hard limit.
 
@@ -460,13 +460,13 @@ these rules. With the two units' clocks balanced, such a path holds whenever
 both hold slacks are positive. Its wire may take up to the sender's output
 slack plus the receiver's input slack less 1,970 ps, which is the 10 ns period
 less both 4 ns budgets, with the 30 ps uncertainty that both slacks count
-added back once. With the slacks at SS that leaves at least 9,411 ps for the
+added back once. With the slacks at SS that leaves at least 9,161 ps for the
 wire, far more than any route between neighbours needs.
 
 Power
 -----
 
-The block draws 79.0 mW at TT on the testbench's workload run, a table load
+The block draws 79.1 mW at TT on the testbench's workload run, a table load
 followed by a column pass and a row pass of four tiles each with the largest
 modulus (q = 268042241, g = 3). The figure is the sign-off command's power
 check on the final netlist, with activity from that run at 1.0 GHz and
@@ -475,10 +475,10 @@ workload. The sign-off command adds the planned 2.5 mW to each SRAM on top of
 the typical view's own figure (see `Estimates`_).
 
 The static drop at that power, with the rails fed only at the M7 pins on the
-north and south edges, is 2.32% of the supply on ``VDD`` and 2.30% on
+north and south edges, is 2.35% of the supply on ``VDD`` and 2.29% on
 ``VSS`` in the sign-off command's IR check. Against a rail budget of 3% from
-the chip's supply to the cells, this leaves 0.68% on ``VDD`` and 0.70% on
-``VSS`` for the chip's grid up to the unit's pins, or 4.8 mV and 4.9 mV at the
+the chip's supply to the cells, this leaves 0.65% on ``VDD`` and 0.71% on
+``VSS`` for the chip's grid up to the unit's pins, or 4.6 mV and 5.0 mV at the
 TT supply of 0.70 V.
 
 .. list-table::
@@ -489,16 +489,16 @@ TT supply of 0.70 V.
      - Sign-off command
      - Final stage
    * - Power
-     - 79.0 mW, TT, workload
-     - 70.9 mW, SS, flat 25%
+     - 79.1 mW, TT, workload
+     - 70.2 mW, SS, flat 25%
    * - Static drop on ``VDD``
-     - 2.32% (16.2 mV)
-     - 3.52%
+     - 2.35% (16.4 mV)
+     - 3.51%
    * - Static drop on ``VSS``
-     - 2.30% (16.1 mV)
-     - 3.35%
+     - 2.29% (16.0 mV)
+     - 3.25%
    * - Left for the chip's grid, ``VDD`` and ``VSS``
-     - 0.68% and 0.70%
+     - 0.65% and 0.71%
      - none
 
 The final stage of the flow makes its own estimate at SS (0.63 V), with every
@@ -542,51 +542,51 @@ chain table of the layout report.
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - ``clk``
-     - 687
-     - yes
-     - 2.70 to 15.66
+     - 686
+     - no
+     - 2.43 to 23.49
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - ``clk``
-     - 673
+     - 675
      - yes
-     - 4.05 to 38.61
+     - 2.43 to 42.39
    * - 2
      - ``scan_in[2]``, ``scan_out[2]``
      - ``clk``
-     - 681
-     - yes
-     - 33.21 to 62.64
+     - 684
+     - no
+     - 29.97 to 68.58
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - ``clk``
      - 680
      - no
-     - 52.65 to 83.97
+     - 59.40 to 93.69
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - ``clk``
-     - 678
-     - no
-     - 65.88 to 105.03
+     - 677
+     - yes
+     - 77.49 to 108.81
    * - 5
      - ``scan_in[5]``, ``scan_out[5]``
      - ``clk``
-     - 682
-     - no
-     - 79.65 to 118.26
+     - 681
+     - yes
+     - 89.10 to 118.53
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - ``clk``
-     - 676
-     - no
-     - 106.11 to 151.20
+     - 677
+     - yes
+     - 105.30 to 147.42
    * - 7
      - ``scan_in[7]``, ``scan_out[7]``
      - ``ring_clk``
-     - 110
-     - no
-     - 81.00 to 103.14
+     - 193
+     - yes
+     - 80.46 to 102.87
 
 In shift mode ``scan_en`` is 1, both clocks run at 100 MHz, every clock gate
 passes the clock, and every port has budgets of 4,000 ps in and out with a
@@ -601,9 +601,9 @@ The test mode times ``scan_en`` itself, as it switches around a shift. Both
 clocks run at 100 MHz and ``scan_en`` is left free, with 400 ps max and 0 min
 against each clock, while every other port keeps the shift mode's budgets. Its
 paths end at the SE pin of every scan flop and at the test enable of every
-clock gate. Its setup into the registers of either clock is bounded to one
-shift period (10,000 ps), instead of the core period or the 1,000 ps crossing
-bound, and its hold is checked against the clock of each register. Sign-off times the test mode beside the functional and shift modes, at
+clock gate. A path launched on one clock into the registers of the other is
+bounded to one shift period (10,000 ps) instead of the 1,000 ps crossing
+bound. Sign-off times the test mode beside the functional and shift modes, at
 the same corners and with the same uncertainties and derates.
 
 In shift mode the timer carries only the falling edge of the clock through
@@ -675,10 +675,10 @@ macro's timing or power is therefore an estimate:
    * - SRAM-path slack at SS and FF
      - The typical view is read at both corners, with a 10% derate on the
        macro (0.90 early, 1.10 late) in place of the 5% on cells. The
-       figures are in the SRAM rows of each timing report: 138.0 ps of setup
-       at SS into the SRAM inputs and 8.9 ps of hold at FF on
-       ``u_twiddle.u_flo0`` (pin ``wd_in[0]``). The block's worst hold path
-       at FF (5.1 ps) is not an SRAM path.
+       figures are in the SRAM rows of each timing report: 179.4 ps of setup
+       at SS into the SRAM inputs and 11.2 ps of hold at FF on
+       ``u_twiddle.u_fhi0`` (pin ``wd_in[7]``). The block's worst hold path
+       at FF (6.5 ps) is not an SRAM path.
    * - Macro power
      - The planned 2.5 mW per macro at 1.0 GHz, added by the sign-off power
        check to what the typical view gives
@@ -776,5 +776,5 @@ The timing model check states its tolerances as follows:
 A model's hold requirement within 0.01 ps below the block's is taken as
 rounding.
 
-The verdict of the release run is given in the release note
-(``doc/release_1_3.rst``).
+The verdict of the sign-off run is given in the release note
+(``doc/release_1_4.rst``).

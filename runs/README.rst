@@ -215,3 +215,12 @@ therefore estimates.
      - 0
      - 8,363
      - ``release_1_3.rst``
+   * - dev-1.4
+     - routed, GDS, sign-off
+     - +15.5
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 8,319
+     - ``dev_1_4.rst``
