@@ -88,13 +88,6 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # Same for the ring domain into the core.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
-set scan_enable_bound 10000
-# scan_en has an input delay on each clock, so when it is free it also launches on one clock into the other's registers.
-# It switches only around shift, at 100 MHz, so that pair is bounded to one shift period instead of the core period.
-set_max_delay $scan_enable_bound -ignore_clock_latency -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks ring_clk]
-# Same for scan_en launched on ring_clk into the core registers.
-set_max_delay $scan_enable_bound -ignore_clock_latency -from [get_clocks ring_clk] -through [get_ports scan_en] -to [get_clocks clk]
-
 # rst_n is asynchronous and only feeds its three-flop synchronizer, so its wire is bounded instead of timed.
 set_max_delay $async_bound -ignore_clock_latency -from [get_ports rst_n]
 # The synchronizer resolves rst_n, so it has no hold check.

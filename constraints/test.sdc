@@ -16,3 +16,9 @@ set scan_output 4000
 set scan_enable_input 400
 
 source [file join [file dirname [info script]] oxt_ntt.sdc]
+
+# scan_en switches only around shift and reaches every SE and test enable pin through a long buffer tree,
+# so in this mode its paths into either clock's registers are bounded to one shift period, not the crossing bound.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks clk]
+# Same into the ring_clk registers.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks ring_clk]

@@ -601,9 +601,9 @@ The test mode times ``scan_en`` itself, as it switches around a shift. Both
 clocks run at 100 MHz and ``scan_en`` is left free, with 400 ps max and 0 min
 against each clock, while every other port keeps the shift mode's budgets. Its
 paths end at the SE pin of every scan flop and at the test enable of every
-clock gate. A path launched on one clock into the registers of the other is
-bounded to one shift period (10,000 ps) instead of the 1,000 ps crossing
-bound. Sign-off times the test mode beside the functional and shift modes, at
+clock gate. Its setup into the registers of either clock is bounded to one
+shift period (10,000 ps), instead of the core period or the 1,000 ps crossing
+bound, and its hold is checked against the clock of each register. Sign-off times the test mode beside the functional and shift modes, at
 the same corners and with the same uncertainties and derates.
 
 In shift mode the timer carries only the falling edge of the clock through

@@ -5,7 +5,7 @@ Release 1.4 of ``oxt_ntt`` mends two faults at the ports and times
 ``scan_en`` on the final layout. Its layout comes from the development build
 of ``runs/dev_1_4.rst``: the flow from an empty build folder, then the
 sign-off command and every project script on that layout at commit
-``17f8b88``. On that layout the sign-off command passed every check but ``exceptions``, which is listed in ``signoff/pending`` as a fault of the command (``runs/dev_1_4.rst``). The release run, one ``make signoff`` from an
+``17f8b88``. On that layout the sign-off command ended in ``SIGNOFF PASS`` (``runs/dev_1_4.rst``), with the ``scan_en`` bounds in the common constraints; they now stand in the test mode's constraints alone. The release run, one ``make signoff`` from an
 empty build folder in a fresh checkout of the release commit, was started and
 stopped at the tree stage, because it could not end within the working
 session, so release 1.4 is not signed off by the project's rule until that
@@ -63,8 +63,11 @@ Verdicts
      - ``SIGNOFF PASS``, 29 checks, with the ``scan_en`` bounds written from
        the port to each clock
    * - ``signoff run --only timing`` with the constraints of ``9a4ff23``
-     - every timing check passed but ``exceptions`` (two bounds read as
-       matching no path; ``make check_scan_enable_bounds`` passes)
+     - every timing check passed but ``exceptions`` (two bounds through the
+       port read as matching no path), so the bounds moved to the test
+       mode's constraints, from the port to each clock
+   * - ``signoff run --early`` with the final constraints
+     - ``exceptions``, ``constrained``, ``sdc`` and ``placement`` passed
    * - ``make signoff`` from an empty build folder
      - not run to its end
 

@@ -108,8 +108,12 @@ the port with which this layout and its views were built (``9a4ff23``), and
            fail paths: 2 of 11 exceptions match no path in any mode: set_max_delay at constraints/oxt_ntt.sdc:94, set_max_delay at constraints/oxt_ntt.sdc:96
    PASS  sdc          30 of 30 items passed
 
-The timer applies both lines, so the item is listed in ``signoff/pending``
-as a fault of the command, and ``make check_scan_enable_bounds`` stands in:
+The timer applies both lines. The bounds were moved into
+``constraints/test.sdc``, written from the port to each clock, so that they
+bind only in the test mode and neither the views session nor the
+exceptions check meets them in another mode; ``signoff run --early`` on the
+placed database then passed ``exceptions`` (3 of 3), ``constrained`` and
+``sdc``. ``make check_scan_enable_bounds`` checks the bounds in place:
 
 .. code-block:: text
 
@@ -125,7 +129,10 @@ Project scripts on this layout: ``check_scan`` (25 of 25, all eight chains),
 ``check_utilization``, ``check_gds_layers``, ``x-check``, ``check_outline``,
 ``check_abstract``, ``check_views_annotation``, ``check_handoff_gds`` and
 ``check_timing_model`` (with the restored constraints) passed.
-``power_breakdown`` was not run to its end in this session.
+``power_breakdown`` was not run to its end in this session. The committed
+views were written with the bounds through the port in the common
+constraints, and no sign-off has compared them with views built from the
+final constraints.
 ``runs/signoff.csv`` holds the figures of the whole run above.
 
 Figures

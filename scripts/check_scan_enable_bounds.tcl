@@ -1,8 +1,8 @@
 # The test mode's scan_en bounds between the clocks, on the final layout at SS
 # ODB=... SPEF=... [SDC=constraints/test.sdc] openroad -exit scripts/check_scan_enable_bounds.tcl
-# Stands in for sign-off's exceptions check on these two bounds, which it
-# reads as matching no path: each must carry paths, and their setup must be
-# held to the 10,000 ps bound, not to the 1,000 ps crossing bound.
+# The paths from scan_en launched on one clock into the other's registers
+# must exist, and their setup must be held to the 10,000 ps bound, not to the
+# 1,000 ps crossing bound.
 
 proc setting {name {default ""}} {
     if {[info exists ::env($name)] && $::env($name) ne ""} {

@@ -68,7 +68,7 @@ power_breakdown:
 	ODB=$(POWER_ODB) SPEF=$(POWER_SPEF) ACTIVITY=$(POWER_ACTIVITY) SDC=$(POWER_SDC) REPORT=$(POWER_REPORT) \
 		$(CHECK_OPENROAD) scripts/power_breakdown.tcl
 
-# the test mode's scan_en bounds between the clocks (sign-off's exceptions check reads them as unmatched)
+# the test mode's scan_en bounds between the clocks
 SCAN_ENABLE_ODB  ?= $(CHECK_BUILD)/6_final.odb
 SCAN_ENABLE_SPEF ?= $(CHECK_BUILD)/6_final_ss.spef
 SCAN_ENABLE_SDC  ?= constraints/test.sdc
