@@ -131,8 +131,8 @@ Project scripts on this layout: ``check_scan`` (25 of 25, all eight chains),
 ``check_timing_model`` (with the restored constraints) passed.
 ``power_breakdown`` was not run to its end in this session. The committed
 views were written with the bounds through the port in the common
-constraints, and no sign-off has compared them with views built from the
-final constraints.
+constraints. The SS and FF models written again from the final constraints
+on the same layout are the same byte for byte.
 ``runs/signoff.csv`` holds the figures of the whole run above.
 
 Figures
