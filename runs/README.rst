@@ -224,3 +224,12 @@ therefore estimates.
      - 0
      - 8,319
      - ``dev_1_4.rst``
+   * - release-1.4
+     - stopped in the tree stage
+     - not reached
+     - not reached
+     - not reached
+     - not reached
+     - not run
+     - not reached
+     - ``dev_1_4.rst``
