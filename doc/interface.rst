@@ -387,8 +387,9 @@ payload, least significant byte first.
      - reserved
      - Must be zero
 
-Outside a core reset, a taken frame becomes the unit's pending configuration
-within four ``clk`` cycles of the ring edge that takes its last byte. Pending
+Outside a core reset and the eight ring cycles after ``rst_n`` rises, a taken
+frame becomes the unit's pending configuration within four ``clk`` cycles of the
+ring edge that takes its last byte. Pending
 becomes active when no command is running, before the next command starts, so a
 command never sees the configuration change under it. This holds during a g^-1
 loop too, which then starts again, so a waiting command starts with the last
@@ -444,7 +445,8 @@ frame for the unit that ends during the reset, crosses after the reset. Each
 later frame for the unit that ends during the reset waits inside the unit in
 place of the one before it, and crosses next. The last frame that arrives
 during the reset therefore wins, and it is pending within ten ring cycles after
-``rst_n`` rises.
+``rst_n`` rises, as is a frame whose last byte is taken in the eight ring cycles
+after the rise.
 
 A ring reset alone drops the frame in progress, a frame that waits to cross and
 the bytes in the slice, and starts the next byte as a header. ``ring_rst_n`` is
