@@ -14,8 +14,8 @@ Floorplan and Clocking).
 
 Every figure below is read from one layout unless it names another run.
 The figures come from ``make integration-figures`` and the sign-off command on
-the final database of the release 1.4 development build, signed off at commit
-``17f8b88`` (``runs/dev_1_4.rst``).
+the final database of the release 1.4 release run at commit ``909fdf4``
+(``runs/release_1_4.rst``).
 
 ``make integration-figures`` writes a layout report and a timing report for
 each corner into ``build/oxt_ntt/reports`` (``integration_layout.txt``,

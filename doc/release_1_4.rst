@@ -2,14 +2,11 @@ Oxtongue-NTT release 1.4
 ========================
 
 Release 1.4 of ``oxt_ntt`` mends two faults at the ports and times
-``scan_en`` on the final layout. Its layout comes from the development build
-of ``runs/dev_1_4.rst``: the flow from an empty build folder, then the
-sign-off command and every project script on that layout at commit
-``17f8b88``. On that layout the sign-off command ended in ``SIGNOFF PASS`` (``runs/dev_1_4.rst``), with the ``scan_en`` bounds in the common constraints; they now stand in the test mode's constraints alone. The release run, one ``make signoff`` from an
-empty build folder in a fresh checkout of the release commit, was started and
-stopped at the tree stage, because it could not end within the working
-session, so release 1.4 is not signed off by the project's rule until that
-run has passed.
+``scan_en`` on the final layout. It is signed off: the release run, one
+``make signoff`` from an empty build folder in a fresh checkout of commit
+``909fdf4``, ended in ``SIGNOFF PASS`` with every project script passed
+(``runs/release_1_4.rst``). Its layout equals that of the development build
+(``runs/dev_1_4.rst``).
 
 The outline, the floorplan, the macro and pin placement, the power grid and
 every sign-off limit are those of release 1.3 (``doc/release_1_3.rst``). The
@@ -68,7 +65,10 @@ Verdicts
        mode's constraints, from the port to each clock
    * - ``signoff run --early`` with the final constraints
      - ``exceptions``, ``constrained``, ``sdc`` and ``placement`` passed
-   * - ``make signoff`` from an empty build folder
+   * - ``make signoff SIGNOFF_ARGS=--record`` from an empty build folder at
+       ``909fdf4`` (the release run)
+     - ``SIGNOFF PASS``, 29 checks, and every project script passed
+   * - ``signoff run --release`` on the release run's build
      - not run to its end
 
 Mutants: 93.3% killed, 85% of control mutants. Survivors: the
@@ -84,7 +84,7 @@ Hand-off set
 ``make views`` builds the set into ``build/oxt_ntt/views``, as for release
 1.0 (``doc/release_1_0.rst``). The abstract and the two Liberty models are
 committed in ``views/``, from the development build, and the ``rebuilt`` check
-compared them with that build's own. The abstract is unchanged. The Liberty
+of the release run compared them with that run's own and passed. The abstract is unchanged. The Liberty
 models changed with the layout, and they now give ``scan_en`` setup and hold
 arcs against ``clk`` and ``ring_clk``. The views hold no SDC of the test mode.
 

@@ -225,11 +225,11 @@ therefore estimates.
      - 8,319
      - ``dev_1_4.rst``
    * - release-1.4
-     - stopped in the tree stage
-     - not reached
-     - not reached
-     - not reached
-     - not reached
-     - not run
-     - not reached
-     - ``dev_1_4.rst``
+     - routed, GDS, sign-off
+     - +15.5
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 8,319
+     - ``release_1_4.rst``

@@ -171,8 +171,8 @@ Release run
 of ``a4339e7`` at 04:57 and was stopped in the tree stage at 05:42, because
 with the routing times of this machine under load it could not end within
 the working session. Its netlist and its floorplan, global placement and
-placed databases equal this build's byte for byte. No ``make signoff`` from an
-empty build folder has run on the release 1.4 commit.
+placed databases equal this build's byte for byte. The release run that ended
+is recorded in ``release_1_4.rst``.
 
 Not done
 --------
