@@ -83,10 +83,10 @@ Hand-off set
 
 ``make views`` builds the set into ``build/oxt_ntt/views``, as for release
 1.0 (``doc/release_1_0.rst``). The abstract and the two Liberty models are
-committed in ``views/``, from the development build, and the ``rebuilt`` check
-of the release run compared them with that run's own and passed. The abstract is unchanged. The Liberty
-models changed with the layout, and they now give ``scan_en`` setup and hold
-arcs against ``clk`` and ``ring_clk``. The views hold no SDC of the test mode.
+committed in ``views/``, from the development build, and the ``rebuilt``
+check of the release run compared them with that run's own and passed. The
+abstract is unchanged. The Liberty models changed with the layout, and they
+now give ``scan_en`` setup and hold arcs against ``clk`` and ``ring_clk``. The views hold no SDC of the test mode.
 
 Against release 1.3
 -------------------

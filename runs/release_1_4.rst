@@ -124,7 +124,8 @@ Not run to its end
 
 ``signoff run signoff/oxt_ntt.toml --release`` was started on the same build,
 with its own output folder and ``signoff/pending`` empty, and had not ended
-when the working session had to stop; it has no verdict.
+when the working session had to stop; it has no verdict. It stands in
+``signoff/pending``.
 
 Not checked
 -----------
